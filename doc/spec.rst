@@ -1,0 +1,361 @@
+Butterbur-UPP specification
+===========================
+
+Butterbur-UPP is the uplink selective-RE U-plane packer of an O-RAN radio
+unit. The beamformer delivers frequency-domain resource elements (REs) for
+four 100 MHz carriers of sixteen layers each. For every C-plane section we
+read the REs that the section's reMask selects, compress each PRB's selected
+REs with block floating point (BFP), and write a section header and the packed
+payload to the eCPRI framer.
+
+The design is built in ASAP7 at 1.0 GHz as eight identical hardened partitions
+(``upp_part``, instances ``u_part0`` to ``u_part7``) under one top
+(``upp_top``). Partition ``u_part(2c)`` serves layers 0 to 7 of carrier ``c``
+and ``u_part(2c+1)`` serves layers 8 to 15. Port and register tables are in the
+interface document; this document describes operation, formats, sizes and the
+physical plan.
+
+Terms and sizes
+---------------
+
+A layer-symbol is 273 PRBs of 12 REs, 3,276 REs in all. An RE is 32 bits: the
+in-phase sample I in bits 31 to 16 and the quadrature sample Q in bits 15 to
+0, both two's complement. A 128-bit word holds four REs, RE 0 in bits 31 to 0,
+so a PRB is three words and a layer-symbol is 819 words. Word ``k`` (0 to 2)
+of PRB ``p`` holds REs ``4k`` to ``4k+3`` and is grid word ``w = 3p + k``.
+
+``RE_LANES = 4`` is the number of REs per cycle after compaction. It is the
+parameter that moves area the most. The plan is 4, and 3 is acceptable with
+throughput scaled to match.
+
+Data flow in a partition
+------------------------
+
+The beamformer writes each layer-symbol in PRB order into a ping-pong grid of
+eight ``fakeram_256x128`` banks, two halves of four. Grid word ``w`` goes to
+bank ``w mod 4`` of its half at address ``w div 4``, so the three words of a
+PRB always sit in three different banks and any four consecutive words sit in
+four different banks. While the writer fills one half, the reader drains the
+other.
+
+C-plane descriptors wait in a 16-entry queue. When a half becomes full with
+layer ``L``, slot ``N`` and symbol ``S``, the reader serves every queued
+descriptor of layer ``L`` and slot ``N`` whose symbol mask holds ``S`` and
+that has not been served for ``S`` yet, oldest first. For each one the gather
+scheduler reads the words that hold selected REs, the compaction network packs
+the selected REs into four lanes, the BFP unit compresses each PRB, and the
+packer writes the section into the egress byte stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``upp_writer``
+     - accepts ``bf`` words, maps them to bank and address, and claims a half
+       at the first word of a layer-symbol
+   * - ``upp_grid``
+     - eight SRAM wrappers, the ownership state of each half, and a 273-bit
+       written-PRB map per half
+   * - ``upp_desc_queue``
+     - sixteen descriptors in arrival order, with served symbols, age and
+       retirement
+   * - ``upp_gather``
+     - chooses the half and the descriptor to serve, and issues word reads,
+       at most one word per bank per cycle
+   * - ``upp_compact``
+     - gathers the selected REs of up to four words plus a residue of up to
+       three into ``RE_LANES`` lanes, in order
+   * - ``upp_bfp``
+     - finds each PRB's exponent and shifts, rounds and saturates its
+       mantissas
+   * - ``upp_packer``
+     - writes message headers, section headers and PRB blocks as a byte
+       stream in 128-bit words
+   * - ``upp_cfg``
+     - the partition's configuration registers
+
+Beamformer input
+~~~~~~~~~~~~~~~~
+
+A layer-symbol is sent as whole PRBs in increasing PRB order, each PRB as
+three consecutive words. Every word carries its PRB index on ``bf_prb``. The
+first word carries ``bf_first`` and the tag (layer, slot and symbol) on
+``bf_tag``, and the last word carries ``bf_last``. PRBs may be left out, which
+is how a lightly loaded carrier saves SRAM writes. A PRB that was not written
+reads as zero. Words with a PRB index of 273 or more are accepted and
+discarded.
+
+The writer claims a half when it accepts a first word. It takes a free half,
+half 0 before half 1. With no free half it reclaims a full half that the
+reader is not using and that no queued descriptor still needs, the older of
+two such halves. With neither, ``bf_ready`` stays low until one exists. Words
+between a first and a last word are always accepted. A first word that comes
+while a layer-symbol is open ends that layer-symbol as if its last word had
+come, and starts the next.
+
+After reset the writer accepts and discards words until the first word with
+``bf_first``, so a beamformer that carries on with a layer-symbol through our
+reset never blocks the port.
+
+Ownership of a half
+~~~~~~~~~~~~~~~~~~~
+
+Each half is free, filling or full. Claiming makes it filling, clears its
+written-PRB map and takes the tag. The last word makes it full and starts its
+age count. A full half is pending while a queued descriptor matches its tag
+with an unserved symbol. The reader serves pending halves, the older full half
+first when both are pending. A full half that is not pending stays full until
+the writer reclaims it, so that a descriptor that arrives shortly after its
+data is still served. It becomes free when its age reaches the age limit
+(``AGE_LIMIT``) while it is neither pending nor being read. Without this, a
+half kept through a traffic pause of sixteen slots would match the next
+descriptor with the same wrapped slot number and be sent as new data.
+
+Descriptors, slots and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C-plane runs ahead of the data, so descriptors of the next slot normally
+arrive while this slot is still being drained. The 4-bit slot number keeps
+them apart. A descriptor matches a half when layer and slot are equal and its
+symbol mask holds the half's symbol. Each entry records the symbols already
+served, so a descriptor is served at most once for each symbol, and a
+late descriptor can be served from both halves.
+
+Each entry also keeps a copy of the configuration fields that shape its
+sections (the rounding mode), taken when it arrives. A replay therefore never
+sees a value written after its descriptor arrived.
+
+Only the reader side retires a descriptor, and each retirement returns one
+credit on ``cp_credit``. An entry is retired when one of these holds:
+
+1. Every symbol in its mask has been served.
+2. The reader finishes a layer-symbol of the same layer from a later slot, or
+   any layer-symbol two or more slots later, and no half that is filling or
+   full holds an unserved symbol of the entry. Slot distance is
+   ``(N' - N) mod 16`` and counts as later from 1 to 7. A layer-symbol is
+   finished when its half is full and no longer pending, whether or not it
+   was served.
+3. Its age reaches ``AGE_LIMIT``. An entry whose data never comes, for
+   example one that arrived after its half was reclaimed, is removed so, and
+   cannot match data sixteen slots later. The reader keeps its own copy of a
+   section's fields, so retiring an entry during its service is harmless.
+
+At most one entry is retired per cycle. A descriptor with a PRB count of
+zero, a start PRB and count that pass PRB 273, an empty reMask or a mantissa
+width outside 8 to 16 is discarded on arrival and its credit is returned at
+once.
+
+Messages
+~~~~~~~~
+
+The packer writes one message for each run of sections that the reader serves
+from one half. A message opens with a 4-byte message header. Each section
+follows with a 6-byte section header and its PRB blocks. Sections follow each
+other without padding, and only the message's last word is zero-padded. A
+message ends when no queued descriptor still matches its half. A descriptor
+that arrives later for the same half starts another message with the same
+header. A layer-symbol with no matching descriptor sends nothing.
+
+The egress stream is bytes in 128-bit words. Byte 0 of a word is in bits 127
+to 120, so a word printed in hexadecimal reads in stream order. Multi-byte
+fields are big-endian. ``eg_sop`` marks a message's first word and ``eg_eop``
+its last.
+
+Message header, 4 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - layer within the partition (0 to 7)
+   * - 1
+     - slot (0 to 15)
+   * - 2
+     - symbol (0 to 13)
+   * - 3
+     - zero
+
+Section header, 48 bits, bit 47 first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47 to 36
+     - section ID
+   * - 35 to 27
+     - start PRB
+   * - 26 to 18
+     - PRB count (1 to 273; never zero, so six zero bytes are padding)
+   * - 17 to 6
+     - reMask as received
+   * - 5 to 2
+     - mantissa width, 16 written as 0
+   * - 1
+     - rounding mode (1 rounds, 0 truncates)
+   * - 0
+     - zero
+
+A PRB block is one exponent byte (exponent in bits 3 to 0, upper bits zero)
+followed by the mantissas of the PRB's selected REs in RE order, I before Q,
+each ``W`` bits most significant bit first, padded with zero bits to a byte
+boundary. A block of ``n`` selected REs is ``1 + ceil(2 W n / 8)`` bytes.
+
+The reMask follows O-RAN: bit 11 selects RE 0 of each PRB and bit 0 selects
+RE 11.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+For each PRB we take the magnitude of every I and Q of its selected REs as
+``x`` for ``x >= 0`` and ``-x - 1`` otherwise, and ``m`` as the largest. With
+``b`` the number of bits of ``m`` (0 for ``m = 0``), the exponent is
+``e = max(0, b + 1 - W)``, which is 0 to 8. Each sample is then
+``x >>> e`` (arithmetic shift) when truncating. When rounding, and ``e > 0``,
+it is ``(x + 2^(e-1)) >>> e``, saturated to ``-2^(W-1)`` to ``2^(W-1) - 1``.
+The rounding mode comes from the entry's copy of ``ROUND_MODE``.
+
+Examples, at ``W = 9``: a PRB whose largest sample is 1000 has ``b = 10`` and
+``e = 2``, so 1000 becomes 250. With rounding, 1023 would give
+``(1023 + 2) >>> 2 = 256``, which saturates to 255.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet writes one register in one partition, or in all
+eight, and takes effect when it reaches the partition. Unknown addresses are
+ignored. Descriptors after a write, in ``cp`` order, see the new value, and
+those before it keep the old one.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gather scheduler follows the loop-pipelining method of Lam and Rau
+(modulo scheduling with a resource bound and a recurrence bound). One
+iteration issues one group of word reads. The resource bound is one read per
+bank per cycle, four banks. The recurrence is the word pointer and the count
+of REs held in the compaction residue, since the next group depends on both.
+Because a reMask repeats every PRB, the count of selected REs in a word
+depends only on the word's position in its PRB, so three counts are found when
+a section starts. The recurrence is then a small adder and compare on local
+state that closes in one cycle, and the initiation interval is one cycle.
+
+A group is built from the next selected words in order. It takes words while
+it has fewer than four, the next word's bank is not yet used in the group,
+and the residue plus the group's REs stays at most seven. Words with no
+selected RE are skipped. The compaction network then emits one beat of four
+REs when it holds four or more, and at the end of a section emits what is
+left, in one or two beats. So the residue never exceeds three. A beat never
+holds REs of two sections.
+
+Everything after the decision is pipelined. Enables, addresses and select
+masks are registered and reach the bank pairs after a fixed delay, and the
+compaction network gets the group's description delayed to meet the read
+data. Backpressure from the packer is handled by credits: the scheduler issues
+a group only when the FIFO after compaction has room for every beat already
+in flight, so no stall signal crosses the partition within a cycle.
+
+The budgets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - budget
+     - how it is met
+   * - dense throughput
+     - 4 REs a cycle at 14-bit mantissas (3,960 per 1,000 cycles)
+     - one word a cycle read, one word a cycle written; a dense PRB takes 344
+       bits in three cycles
+   * - any section
+     - at least 3 REs a cycle from 18 PRBs up
+     - four banks give up to four words a cycle for every reMask; at 16 bits
+       and one RE per PRB a section of ``N`` PRBs runs at
+       ``16N / (6 + 5N)`` REs a cycle
+   * - descriptor to first payload word
+     - 20 cycles at the top's ports
+     - top 2 in and 2 out, partition 14, margin 2
+   * - partition boundary
+     - 500 ps each side
+     - every partition input and output is registered next to its pin
+
+The dense figure counts the whole cycle between layer-symbols: the writer
+cannot start a half until the reader has issued its last read, so each
+cycle of hand-over between writer and reader costs 0.12% of throughput. The
+budget leaves eight such cycles a layer-symbol.
+
+A single short sparse section runs below 3 REs a cycle because of its header
+bytes alone. At 16 bits and one RE per PRB, a 10-PRB section runs at 2.86 REs a
+cycle, and sections of 18 PRBs or more reach 3.
+
+Workloads
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - traffic
+     - use
+   * - burst
+     - every partition drains back-to-back dense layer-symbols, each with one
+       full-band section at 14 bits
+     - the reference for the idle and quarter-load ratios
+   * - peak
+     - the same grids drained by four full-band sections with reMasks 0x111,
+       0x222, 0x444 and 0x888, four reads and one write every cycle
+     - power and IR sign-off
+   * - quarter load
+     - a quarter of the PRBs of each layer-symbol written, covered by sections
+       with sparse reMasks
+     - quarter-load power, at most 40% of burst, SRAMs included
+   * - idle
+     - no traffic after reset
+     - idle power, standard cells at most 15% of burst
+
+An SRAM counts 5 mW in each cycle that its chip enable is asserted and 0.2 mW
+in every other cycle, averaged over the workload. These are estimates. At the
+peak workload that is 25.6 mW of SRAM in each partition, against 11.2 mW in the
+burst.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is registered at the top,
+pipelined to each partition and registered again inside it. Its minimum
+length is 16 cycles, which covers the three-stage pipeline to the partitions,
+the partitions' internal distribution and every handshake. Reset empties the
+descriptor queue, frees both halves, clears the written-PRB maps, restores
+the configuration registers' reset values and the top's credits (16 per
+partition), and drops every word in flight. While any logic behind a port is
+in reset, that port's ready is low and its outputs are not valid. Ready rises
+within 8 cycles after ``rst_n`` rises. There is one clock domain, so there is
+no other reset.
+
+Clocks and test
+---------------
+
+``clk`` is the only clock. It is timed as ``core_clk`` (1.000 ns) in
+functional mode ``func`` and as ``scan_clk`` (5.000 ns) in shift mode
+``shift``. Every flop is a scan flop with a synchronous reset, because ASAP7
+has no scan flop with an asynchronous one. Chains hold at most 800 flops,
+balanced within 10%. A partition has 8 chains, and each partition chain
+reaches top ports unchanged. The top adds 4 chains of its own, so the top has
+68 chains.
+
+Clock gates take ``scan_en`` on their test enable. Synthesis gates registers
+with a common enable, and each unit has a coarse gate. A coarse gate near the
+root is clocked early while its enable launches at a leaf, so every coarse
+gate's enable comes straight from a flop computed one cycle ahead, with no
+logic between. At least 90% of flops are behind a clock gate.
+
+The flow's SDC leaves ``scan_en`` free, so that the flow times the gated
+flops in shift mode and repairs hold on their scan paths. Sign-off's shift
+mode holds the scan enable at 1 on the scan flops' own pins and leaves the
+gates' test enables free, because with the test enable held at 1 OpenSTA
+passes no clock edge through the gate and the gated flops would go untimed.
+The ``func`` mode holds ``scan_en`` at 0.
