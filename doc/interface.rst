@@ -64,7 +64,8 @@ Top ports
    * - ``eg_valid``, ``eg_ready``
      - 4
      - out, in
-     - one stream per carrier, bit ``c``
+     - one stream per carrier, bit ``c``; a valid beat has at least one
+       valid slot
    * - ``eg_data``
      - 4 x 256
      - out
@@ -79,10 +80,10 @@ Top ports
      - in
      - shift enable
    * - ``scan_in``, ``scan_out``
-     - 68
+     - 106
      - in, out
-     - chain ``8p + k`` is chain ``k`` of ``u_part(p)``; chains 64 to 67 are
-       the top's own
+     - chain ``12p + k`` is chain ``k`` of ``u_part(p)``; chains 96 to 105
+       are the top's own
 
 Partition ports
 ---------------
@@ -149,7 +150,7 @@ A partition has the same interfaces for itself alone.
      - in
      - shift enable
    * - ``scan_in``, ``scan_out``
-     - 8
+     - 12
      - in, out
      - scan chains
 
@@ -246,8 +247,8 @@ Credits and drops
 
 The top keeps sixteen credits for each partition, equal to the queue's depth.
 A descriptor for a partition takes one credit. With none left, the descriptor
-is dropped and ``cp_drop`` pulses once for it, two cycles after it was
-accepted. ``cp_ready`` never falls for lack of credit, so one full partition
+is dropped and ``cp_drop`` pulses once for it, in the second cycle after
+the cycle of its transfer. ``cp_ready`` never falls for lack of credit, so one full partition
 never stalls the others. A credit returns when the partition retires or
 discards the descriptor. A credit that returns in the cycle when a descriptor
 for the same partition is decided is counted first, so that descriptor is

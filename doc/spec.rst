@@ -83,8 +83,9 @@ three consecutive words. Every word carries its PRB index on ``bf_prb``. The
 first word carries ``bf_first`` and the tag (layer, slot and symbol) on
 ``bf_tag``, and the last word carries ``bf_last``. PRBs may be left out, which
 is how a lightly loaded carrier saves SRAM writes. A PRB that was not written
-reads as zero. Words with a PRB index of 273 or more are accepted and
-discarded.
+reads as zero. Words with a PRB index of 273 or more, and any word
+after the third of one PRB, are accepted and discarded, while their ``bf_first`` and
+``bf_last`` still act.
 
 The writer claims a half when it accepts a first word. It takes a free half,
 half 0 before half 1. With no free half it reclaims a full half that the
@@ -141,10 +142,17 @@ credit on ``cp_credit``. An entry is retired when one of these holds:
    cannot match data sixteen slots later. The reader keeps its own copy of a
    section's fields, so retiring an entry during its service is harmless.
 
+Rule 2 is judged when the layer-symbol finishes, so an entry that arrives
+after that is judged at the next finish or by its age. Slot distance wraps, so
+while a half holds slot 2, a descriptor for slot 14 is already four slots
+older and retirable. An ``AGE_LIMIT`` write applies to every entry and half
+from the next cycle.
+
 At most one entry is retired per cycle. A descriptor with a PRB count of
 zero, a start PRB and count that pass PRB 273, an empty reMask or a mantissa
 width outside 8 to 16 is discarded on arrival and its credit is returned at
-once.
+once. A descriptor with an empty symbol mask is accepted and retired by rule
+1 in the next cycle.
 
 Messages
 ~~~~~~~~
@@ -278,7 +286,8 @@ The budgets are these.
        ``16N / (6 + 5N)`` REs a cycle
    * - descriptor to first payload word
      - 20 cycles at the top's ports
-     - top 2 in and 2 out, partition 14, margin 2
+     - top 2 in and 2 out, partition 16 with no margin left (the plan gave
+       the partition 14 and kept 2 in hand; see the run records)
    * - partition boundary
      - 500 ps each side
      - every partition input and output is registered next to its pin
@@ -290,7 +299,9 @@ budget leaves eight such cycles a layer-symbol.
 
 A single short sparse section runs below 3 REs a cycle because of its header
 bytes alone. At 16 bits and one RE per PRB, a 10-PRB section runs at 2.86 REs a
-cycle, and sections of 18 PRBs or more reach 3.
+cycle, and sections of 18 PRBs or more reach 3. Alone in a message, with the
+4-byte message header and the padded last word, the 10-PRB section takes 4
+words, 2.50 REs a cycle.
 
 Workloads
 ---------
@@ -332,8 +343,11 @@ the partitions' internal distribution and every handshake. Reset empties the
 descriptor queue, frees both halves, clears the written-PRB maps, restores
 the configuration registers' reset values and the top's credits (16 per
 partition), and drops every word in flight. While any logic behind a port is
-in reset, that port's ready is low and its outputs are not valid. Ready rises
-within 8 cycles after ``rst_n`` rises. There is one clock domain, so there is
+in reset, that port's ready is low and its outputs are not valid. Ready and
+valid outputs fall within 8 cycles after ``rst_n`` falls, and ready rises
+within 8 cycles after ``rst_n`` rises. A transfer accepted in the cycles
+between ``rst_n`` falling and ready falling is lost with the rest of the
+traffic in flight. There is one clock domain, so there is
 no other reset.
 
 Clocks and test
@@ -343,9 +357,9 @@ Clocks and test
 functional mode ``func`` and as ``scan_clk`` (5.000 ns) in shift mode
 ``shift``. Every flop is a scan flop with a synchronous reset, because ASAP7
 has no scan flop with an asynchronous one. Chains hold at most 800 flops,
-balanced within 10%. A partition has 8 chains, and each partition chain
-reaches top ports unchanged. The top adds 4 chains of its own, so the top has
-68 chains.
+balanced within 10%. A partition has 8,205 flops in 12 chains, and each
+partition chain reaches top ports unchanged. The top has 6,172 flops of its own
+in 10 more chains, so the top has 106 chains.
 
 Clock gates take ``scan_en`` on their test enable. Synthesis gates registers
 with a common enable, and each unit has a coarse gate. A coarse gate near the

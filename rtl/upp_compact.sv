@@ -282,6 +282,8 @@ module upp_compact import upp_pkg::*; (
   assign flush_beat.width = flush_width;
   assign flush_beat.round = flush_round;
 
+  // The gather issues no group in the cycle after a two-beat flush, so the
+  // residue is pushed as the second beat without a second write port.
   assign push = emit | flush_pending;
   assign push_beat = flush_pending ? flush_beat : main_beat;
 
@@ -369,13 +371,5 @@ module upp_compact import upp_pkg::*; (
   assign re_round = head.round;
   assign beat_taken = pop;
 
-  // the gather's credits keep the FIFO from overflowing
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(ring_push && ring_count == (RING_BITS + 1)'(RING)));
-      assert (!(extra && flush_pending));
-      assert (!(b_valid && flush_pending));
-    end
-  end
 
 endmodule

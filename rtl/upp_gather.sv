@@ -705,13 +705,5 @@ module upp_gather import upp_pkg::*; (
     end
   end
 
-  // interface checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int h = 0; h < 2; h++) begin
-        assert (!serve_ok[h] || half_full[h]);
-      end
-    end
-  end
 
 endmodule

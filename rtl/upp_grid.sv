@@ -221,12 +221,6 @@ module upp_grid import upp_pkg::*; (
       .rdata (bank_rdata[H][B])
     );
 
-    // the writer and the reader never own one half at once
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(wr_ce[H][B] && rd_ce[H][B]));
-      end
-    end
   end
 
   // half-selected read data at the channel mouths

@@ -7,8 +7,8 @@ package upp_pkg;
   localparam int WORDS_PER_PRB = 3;
   localparam int GRID_WORDS = NUM_PRB * WORDS_PER_PRB;
   localparam int QUEUE_DEPTH = 16;
-  localparam int PART_CHAINS = 8;
-  localparam int TOP_OWN_CHAINS = 4;
+  localparam int PART_CHAINS = 12;
+  localparam int TOP_OWN_CHAINS = 10;
   localparam int TOP_CHAINS = 8 * PART_CHAINS + TOP_OWN_CHAINS;
   localparam int NUM_PARTS = 8;
   localparam int NUM_CARRIERS = 4;
@@ -32,7 +32,8 @@ package upp_pkg;
     logic round;
   } desc_t;
 
-  // beats held after compaction, matched by the gather's credits
+  // Beats held after compaction, matched by the gather's credits. Seven is the
+  // least that keeps one beat a cycle over the six-cycle credit loop.
   localparam int RE_FIFO_BEATS = 7;
 
 endpackage

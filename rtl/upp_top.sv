@@ -208,8 +208,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[0]),
     .eg_eop    (part_eg_eop[0]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[7:0]),
-    .scan_out  (scan_out[7:0])
+    .scan_in   (scan_in[0*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[0*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 1
@@ -247,8 +247,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[1]),
     .eg_eop    (part_eg_eop[1]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[15:8]),
-    .scan_out  (scan_out[15:8])
+    .scan_in   (scan_in[1*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[1*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 2
@@ -286,8 +286,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[2]),
     .eg_eop    (part_eg_eop[2]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[23:16]),
-    .scan_out  (scan_out[23:16])
+    .scan_in   (scan_in[2*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[2*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 3
@@ -325,8 +325,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[3]),
     .eg_eop    (part_eg_eop[3]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[31:24]),
-    .scan_out  (scan_out[31:24])
+    .scan_in   (scan_in[3*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[3*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 4
@@ -364,8 +364,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[4]),
     .eg_eop    (part_eg_eop[4]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[39:32]),
-    .scan_out  (scan_out[39:32])
+    .scan_in   (scan_in[4*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[4*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 5
@@ -403,8 +403,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[5]),
     .eg_eop    (part_eg_eop[5]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[47:40]),
-    .scan_out  (scan_out[47:40])
+    .scan_in   (scan_in[5*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[5*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 6
@@ -442,8 +442,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[6]),
     .eg_eop    (part_eg_eop[6]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[55:48]),
-    .scan_out  (scan_out[55:48])
+    .scan_in   (scan_in[6*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[6*PART_CHAINS +: PART_CHAINS])
   );
 
   // Partition 7
@@ -481,8 +481,8 @@ module upp_top import upp_pkg::*; (
     .eg_sop    (part_eg_sop[7]),
     .eg_eop    (part_eg_eop[7]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[63:56]),
-    .scan_out  (scan_out[63:56])
+    .scan_in   (scan_in[7*PART_CHAINS +: PART_CHAINS]),
+    .scan_out  (scan_out[7*PART_CHAINS +: PART_CHAINS])
   );
 
   // Egress stream 0

@@ -1,0 +1,13 @@
+# upp_part placement settings
+
+export PLACE_DENSITY = 0.60
+
+# Scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/post_global_place.tcl
+export SCAN_CHAINS       = 12
+export SCAN_MAX_FLOPS    = 800
+export SCAN_SYNC_PATTERN = *sync*
+export SCAN_PORT_BUFFER  = BUFx4_ASAP7_75t_L
+
+# Supplies of cells added during placement
+export POST_DETAIL_PLACE_TCL = $(PART_FLOW)/post_detail_place.tcl

@@ -1,0 +1,48 @@
+# Butterbur-UPP partition: sign-off configuration of the implementation
+include = "signoff/upp_part.limits.toml"
+design = "designs/upp_part.json"
+
+[files]
+synth = "build/upp_part/results/asap7/upp_part/base/1_2_yosys.v"
+odb = "build/upp_part/results/asap7/upp_part/base/6_final.odb"
+gds = "build/upp_part/results/asap7/upp_part/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upp_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upp_part_shift.sdc"]
+
+# Partition boundary: every input and output is registered next to its pin, and
+# each side of the boundary gets half the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan, joins the clock gates' test enables to scan_en and stitches the chains after global placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=peak"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
