@@ -293,3 +293,10 @@ Where requests meet
    * - several retirements in a cycle
      - one per cycle, lowest queue position first; ``cp_credit`` pulses once
        a cycle
+   * - a discarded descriptor and a retirement in one cycle
+     - the discard's credit goes first and the retirement waits a cycle, so
+       malformed descriptors sent back to back hold retirements off
+   * - a descriptor and the reclaim or expiry of its half in one cycle
+     - the descriptor counts as queued from the cycle after it is accepted,
+       so the half is reclaimed or freed and the descriptor is not served
+       from it

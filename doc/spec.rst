@@ -107,11 +107,13 @@ written-PRB map and takes the tag. The last word makes it full and starts its
 age count. A full half is pending while a queued descriptor matches its tag
 with an unserved symbol. The reader serves pending halves, the older full half
 first when both are pending. A full half that is not pending stays full until
-the writer reclaims it, so that a descriptor that arrives shortly after its
-data is still served. It becomes free when its age reaches the age limit
-(``AGE_LIMIT``) while it is neither pending nor being read. Without this, a
-half kept through a traffic pause of sixteen slots would match the next
-descriptor with the same wrapped slot number and be sent as new data.
+the writer reclaims it (the writer never reclaims a half that is pending,
+offered to the reader or being read), so that a descriptor that arrives
+shortly after its data is still served. It becomes free in any cycle in which
+its age has reached the age limit (``AGE_LIMIT``) and it is neither pending,
+offered to the reader nor being read. Without this, a half kept through a
+traffic pause of sixteen slots would match the next descriptor with the same
+wrapped slot number and be sent as new data.
 
 Descriptors, slots and retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,6 +149,13 @@ after that is judged at the next finish or by its age. Slot distance wraps, so
 while a half holds slot 2, a descriptor for slot 14 is already four slots
 older and retirable. An ``AGE_LIMIT`` write applies to every entry and half
 from the next cycle.
+
+The rules assume that the beamformer writes each layer's slots in order and
+that layers run at most one slot apart. ``AGE_LIMIT`` must cover the C-plane
+lead, the slot and the drain. At the reset value an entry lives at least
+1.04 ms, which at 30 kHz spacing covers a lead of up to one slot with about
+40 us to spare. ``AGE_LIMIT = 0`` turns ageing off, and with it the protection
+against a match sixteen slots later.
 
 At most one entry is retired per cycle. A descriptor with a PRB count of
 zero, a start PRB and count that pass PRB 273, an empty reMask or a mantissa

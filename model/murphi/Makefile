@@ -1,0 +1,5 @@
+# Model-check the Murphi models with rumur, outside CI
+.PHONY: all
+
+all:
+	./run.sh
