@@ -144,8 +144,10 @@ credit on ``cp_credit``. An entry is retired when one of these holds:
    cannot match data sixteen slots later. The reader keeps its own copy of a
    section's fields, so retiring an entry during its service is harmless.
 
-Rule 2 is judged when the layer-symbol finishes, so an entry that arrives
-after that is judged at the next finish or by its age. Slot distance wraps, so
+Rule 2 is judged in every cycle over the halves as they are, so it holds while
+the finished layer-symbol's half stays full. An entry that arrives late for a
+slot whose data has gone is therefore retired at once, and one that arrives
+after the half was reclaimed waits for the next finish or its age. Slot distance wraps, so
 while a half holds slot 2, a descriptor for slot 14 is already four slots
 older and retirable. An ``AGE_LIMIT`` write applies to every entry and half
 from the next cycle.

@@ -81,7 +81,8 @@ module upp_part_tb;
   int bf_need [$];
   bit bf_active;
   bit bf_continuing;
-  int bf_prbs [384];
+  int bf_word_prb [BF_MAX_WORDS];
+  int bf_word_index [BF_MAX_WORDS];
   int bf_words;
   int bf_position;
   logic [31:0] bf_seed;
@@ -192,27 +193,33 @@ module upp_part_tb;
   end
 
   // beamformer driver
+  function automatic void add_prb(int prb, logic [127:0] command);
+    int words;
+    words = 3;
+    if (command[114] && int'(command[71:63]) == prb)
+      words += int'(command[74:72]);
+    for (int k = 0; k < words; k++) begin
+      bf_word_prb[bf_words] = prb;
+      bf_word_index[bf_words] = k;
+      bf_words++;
+    end
+  endfunction
+
   function automatic void load_bf(int address);
     logic [127:0] command;
-    int count;
     command = mem[address];
     bf_seed = command[31:0];
     bf_tag_value = command[103:93];
     bf_no_last = command[113];
-    count = 0;
+    bf_words = 0;
     if (command[112]) begin
       for (int prb = 0; prb < 384; prb++)
-        if (mem[address + 1 + prb / 128][prb % 128]) begin
-          bf_prbs[count] = prb;
-          count++;
-        end
+        if (mem[address + 1 + prb / 128][prb % 128])
+          add_prb(prb, command);
     end else begin
-      for (int k = 0; k < int'(command[83:75]); k++) begin
-        bf_prbs[count] = int'(command[92:84]) + k;
-        count++;
-      end
+      for (int k = 0; k < int'(command[83:75]); k++)
+        add_prb(int'(command[92:84]) + k, command);
     end
-    bf_words = 3 * count;
     bf_position = 0;
     bf_active = 1'b1;
     bf_continuing = 1'b0;
@@ -256,9 +263,9 @@ module upp_part_tb;
       end
       if (bf_active && (bf_continuing || chance(bf_percent))) begin
         int prb;
-        prb = bf_prbs[bf_position / 3];
+        prb = bf_word_prb[bf_position];
         bf_valid <= 1'b1;
-        bf_data <= bf_word(bf_seed, prb, bf_position % 3);
+        bf_data <= bf_any_word(bf_seed, prb, bf_word_index[bf_position]);
         bf_prb <= 9'(prb);
         bf_tag <= bf_tag_value;
         bf_first <= bf_position == 0 && !bf_continuing;

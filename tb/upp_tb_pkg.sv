@@ -6,6 +6,7 @@ package upp_tb_pkg;
   localparam int PARTS = 8;
   localparam int MAX_MESSAGES = 4096;
   localparam int MAX_ERRORS = 12;
+  localparam int BF_MAX_WORDS = 3 * 384 + 7;
   localparam logic [31:0] MAGIC = 32'h55505043;
 
   // script operations, as tests/gen_cases.py writes them
@@ -26,6 +27,7 @@ package upp_tb_pkg;
   localparam logic [7:0] CP_PROBE = 8'h02;
   localparam logic [7:0] BF_BITMAP = 8'h01;
   localparam logic [7:0] BF_NO_LAST = 8'h02;
+  localparam logic [7:0] BF_EXTRA = 8'h04;
   localparam logic [7:0] RESET_CONTINUE = 8'h01;
 
   localparam int FIG_DENSE = 1;
@@ -187,6 +189,14 @@ package upp_tb_pkg;
     for (int lane = 0; lane < 4; lane++)
       value[32 * lane +: 32] = re_value(seed, prb, 4 * k + lane);
     return value;
+  endfunction
+
+  // Words after the third of a PRB must be discarded, so they carry data
+  // from another seed that would show if one were written.
+  function automatic logic [127:0] bf_any_word(logic [31:0] seed, int prb, int k);
+    if (k < 3)
+      return bf_word(seed, prb, k);
+    return bf_word(~seed, prb, k % 3);
   endfunction
 
   // expected entries

@@ -82,7 +82,8 @@ module upp_top_tb;
   int bf_need [PARTS][$];
   bit bf_active [PARTS];
   bit bf_continuing [PARTS];
-  int bf_prbs [PARTS][384];
+  int bf_word_prb [PARTS][BF_MAX_WORDS];
+  int bf_word_index [PARTS][BF_MAX_WORDS];
   int bf_words [PARTS];
   int bf_position [PARTS];
   logic [31:0] bf_seed [PARTS];
@@ -176,27 +177,33 @@ module upp_top_tb;
   end
 
   // beamformer drivers
+  function automatic void add_prb(int p, int prb, logic [127:0] command);
+    int words;
+    words = 3;
+    if (command[114] && int'(command[71:63]) == prb)
+      words += int'(command[74:72]);
+    for (int k = 0; k < words; k++) begin
+      bf_word_prb[p][bf_words[p]] = prb;
+      bf_word_index[p][bf_words[p]] = k;
+      bf_words[p]++;
+    end
+  endfunction
+
   function automatic void load_bf(int p, int address);
     logic [127:0] command;
-    int count;
     command = mem[address];
     bf_seed[p] = command[31:0];
     bf_tag_value[p] = command[103:93];
     bf_no_last[p] = command[113];
-    count = 0;
+    bf_words[p] = 0;
     if (command[112]) begin
       for (int prb = 0; prb < 384; prb++)
-        if (mem[address + 1 + prb / 128][prb % 128]) begin
-          bf_prbs[p][count] = prb;
-          count++;
-        end
+        if (mem[address + 1 + prb / 128][prb % 128])
+          add_prb(p, prb, command);
     end else begin
-      for (int k = 0; k < int'(command[83:75]); k++) begin
-        bf_prbs[p][count] = int'(command[92:84]) + k;
-        count++;
-      end
+      for (int k = 0; k < int'(command[83:75]); k++)
+        add_prb(p, int'(command[92:84]) + k, command);
     end
-    bf_words[p] = 3 * count;
     bf_position[p] = 0;
     bf_active[p] = 1'b1;
     bf_continuing[p] = 1'b0;
@@ -242,10 +249,10 @@ module upp_top_tb;
         if (bf_active[p] && (bf_continuing[p] || chance(bf_percent))) begin
           int prb;
           int k;
-          prb = bf_prbs[p][bf_position[p] / 3];
-          k = bf_position[p] % 3;
+          prb = bf_word_prb[p][bf_position[p]];
+          k = bf_word_index[p][bf_position[p]];
           bf_valid[p] <= 1'b1;
-          bf_data[128 * p +: 128] <= bf_word(bf_seed[p], prb, k);
+          bf_data[128 * p +: 128] <= bf_any_word(bf_seed[p], prb, k);
           bf_prb[9 * p +: 9] <= 9'(prb);
           bf_tag[11 * p +: 11] <= bf_tag_value[p];
           bf_first[p] <= bf_position[p] == 0 && !bf_continuing[p];

@@ -7,6 +7,7 @@
 
 import argparse
 import filecmp
+import itertools
 import os
 import random
 import sys
@@ -50,6 +51,7 @@ CP_PROBE = 0x02
 # BF flags
 BF_BITMAP = 0x01
 BF_NO_LAST = 0x02
+BF_EXTRA = 0x04
 
 # RESET flags
 RESET_CONTINUE = 0x01
@@ -146,7 +148,9 @@ class Case:
 
     # beamformer -------------------------------------------------------------
 
-    def bf(self, part, layer, slot, symbol, prbs=None, seed=None, last=True):
+    def bf(self, part, layer, slot, symbol, prbs=None, seed=None, last=True, extra=None):
+        """A layer-symbol; `extra` is (PRB, count) for one PRB sent with count
+        more words after its third, which the partition must discard."""
         if seed is None:
             seed = self.next_seed()
         if prbs is None:
@@ -154,8 +158,11 @@ class Case:
         prbs = sorted(set(prbs))
         assert prbs and prbs[0] < NUM_PRB, "a layer-symbol starts with a PRB below 273"
         assert prbs[-1] < 384 or prbs == list(range(prbs[0], prbs[-1] + 1))
+        if extra is not None:
+            assert extra[0] in prbs and 1 <= extra[1] <= 7
         tag = Tag(layer, slot, symbol)
-        cost = self.bf_factor * 3 * len(prbs) + self.bf_slack
+        words = 3 * len(prbs) + (extra[1] if extra else 0)
+        cost = self.bf_factor * words + self.bf_slack
         # A last word with a PRB of 273 or more is discarded, and whether its
         # bf_last still counts is left open, so the next first word must end
         # this layer-symbol in any case.
@@ -166,12 +173,16 @@ class Case:
             self.open_ends.discard(part)
             self.top.layer_symbol(part, tag, prbs, seed, last, cost)
         flags = 0 if last else BF_NO_LAST
+        low = seed
+        if extra is not None:
+            flags |= BF_EXTRA
+            low |= (extra[1] << 72) | (extra[0] << 63)
         contiguous = prbs == list(range(prbs[0], prbs[-1] + 1))
         if contiguous:
-            low = (tag.value() << 93) | (prbs[0] << 84) | (len(prbs) << 75) | seed
+            low |= (tag.value() << 93) | (prbs[0] << 84) | (len(prbs) << 75)
             self.script.append(word(OP_BF, flags, part, low))
         else:
-            low = (tag.value() << 93) | seed
+            low |= tag.value() << 93
             self.script.append(word(OP_BF, flags | BF_BITMAP, part, low))
             bitmap = 0
             for p in prbs:
@@ -529,6 +540,18 @@ def case_reset(case):
         case.bf(p, 2, 3, 0)
     case.sync()
 
+    # the written-PRB maps are clear after a reset, whatever PRB the writer
+    # took last
+    for p in case.parts:
+        case.bf(p, 1, 5, 0, prbs=range(37))
+    case.reset(16)
+    for p in case.parts:
+        case.desc(p, 1, 6, [0, 1], start=0, count=60, mask=0x0F0, width=10)
+    for p in case.parts:
+        case.bf(p, 1, 6, 0, prbs=range(10))
+        case.bf(p, 1, 6, 1, prbs=range(20))
+    case.sync()
+
     # a longer reset, then traffic again
     case.reset(40)
     for p in case.parts:
@@ -635,6 +658,33 @@ def case_age(case):
         case.bf(p, 0, 1, 2, prbs=range(20))
     case.sync()
 
+    # With ages stopped, a later slot's layer-symbol of the same layer alone
+    # retires an entry whose other symbol never comes, here at the last queue
+    # position, and its credit takes the next descriptor.
+    for p in parts:
+        assert case.model(p).outstanding() == (0, 0)
+        for k in range(QUEUE_DEPTH - 1):
+            case.desc(p, 6, 9, [0], start=2 * k, count=2, mask=0x801, width=8)
+        case.desc(p, 3, 7, [0, 5], start=0, count=10, mask=0x888, width=12)
+        case.bf(p, 3, 7, 0, prbs=range(20))
+    case.sync()
+    for p in parts:
+        case.bf(p, 3, 8, 0, prbs=range(20))
+    case.sync()
+    for p in parts:
+        case.desc(p, 3, 8, [0], start=5, count=10, mask=0x444, width=13)
+    case.sync()
+    for p in parts:
+        case.bf(p, 6, 9, 0, prbs=range(40))
+    case.sync()
+
+    # layer-symbols of slot 0 in both halves, which retire none of the
+    # descriptors below
+    for p in parts:
+        case.bf(p, 7, 0, 12, prbs=range(4))
+        case.bf(p, 7, 0, 13, prbs=range(4))
+    case.sync()
+
     # at a limit of 3 a descriptor and an idle full half both outlive 6,000 cycles
     case.config(REG_AGE_LIMIT, 3)
     for p in parts:
@@ -736,6 +786,19 @@ def case_cases(case):
         case.bf(p, 4, 7, 3, prbs=[272])
     case.sync()
 
+    # PRBs left out read zero in both halves, after layer-symbols that wrote
+    # them and that stopped at different PRBs
+    for p in parts:
+        slot = case.fresh_slot(p)
+        case.desc(p, 0, slot, range(6), start=0, count=NUM_PRB, mask=0x421, width=9)
+        case.bf(p, 0, slot, 0)
+        case.bf(p, 0, slot, 1)
+        case.bf(p, 0, slot, 2, prbs=range(36))
+        case.bf(p, 0, slot, 3, prbs=range(100))
+        case.bf(p, 0, slot, 4, prbs=range(164))
+        case.bf(p, 0, slot, 5, prbs=range(228))
+    case.sync()
+
     # a layer-symbol ended by the next first word
     for p in parts:
         case.desc(p, 5, 8, [0, 1], start=50, count=40, mask=0x0C0, width=11)
@@ -801,6 +864,47 @@ def case_cases(case):
         case.bf(p, 2, slot, 13, prbs=range(20))
     case.sync()
 
+    # The same with the blocked entry at queue positions 15 and 8, behind
+    # entries that wait for a slot after both.
+    for fillers in (13, 6):
+        slots = {}
+        for p in parts:
+            assert case.model(p).outstanding() == (0, 0)
+            slot = case.fresh_slot(p, span=3)
+            slots[p] = slot
+            for k in range(fillers):
+                case.desc(p, 5, (slot + 2) % 16, [0], start=3 * k, count=2, mask=0x810, width=8)
+            case.desc(p, 2, (slot + 1) % 16, [0], start=0, count=80, mask=0xFFF, width=16)
+            case.desc(p, 2, (slot + 1) % 16, [0], start=7, count=2, mask=0x801, width=9)
+            case.desc(p, 2, slot, [13], start=0, count=20, mask=0x00F, width=12)
+            case.bf(p, 2, (slot + 1) % 16, 0)
+            case.bf(p, 2, slot, 13, prbs=range(20))
+        case.sync()
+        for p in parts:
+            case.bf(p, 5, (slots[p] + 2) % 16, 0, prbs=range(40))
+        case.sync()
+
+    # A descriptor that comes for an idle full half while nine entries wait
+    # for a later slot takes the tenth place, is served once, and leaves the
+    # nine their symbols.
+    slots = {}
+    for p in parts:
+        assert case.model(p).outstanding() == (0, 0)
+        slot = case.fresh_slot(p, span=2)
+        slots[p] = slot
+        for k in range(9):
+            case.desc(p, 4, (slot + 1) % 16, [2, 3], start=10 * k, count=4, mask=0x842,
+                      width=10)
+        case.bf(p, 6, slot, 3, prbs=range(30))
+    case.sync()
+    for p in parts:
+        case.desc(p, 6, slots[p], [3], start=0, count=30, mask=0x909, width=12)
+    case.sync()
+    for p in parts:
+        case.bf(p, 4, (slots[p] + 1) % 16, 2, prbs=range(90))
+        case.bf(p, 4, (slots[p] + 1) % 16, 3, prbs=range(90))
+    case.sync()
+
     # words with a PRB index of 273 or more are discarded
     for p in parts:
         slot = case.fresh_slot(p)
@@ -810,9 +914,59 @@ def case_cases(case):
         case.bf(p, 1, slot, 2, prbs=range(235, 260))
     case.sync()
 
+    # words after the third of one PRB are discarded, also when the last
+    # of them ends the layer-symbol
+    for p in parts:
+        slot = case.fresh_slot(p)
+        case.desc(p, 3, slot, [0, 1], start=40, count=30, mask=0x0FF, width=11)
+        case.bf(p, 3, slot, 0, prbs=range(30, 80), extra=(52, 3))
+        case.bf(p, 3, slot, 1, prbs=range(40, 70), extra=(69, 2))
+    case.sync()
+
     # every reMask, under back-pressure
     case.eg_ready(55)
     case_masks(case, random.Random(21))
+
+    # every count of selected REs in each word of a PRB, in sections long
+    # enough for the group pattern to repeat
+    case.eg_ready(100)
+    case_counts(case, random.Random(23))
+
+
+def count_masks():
+    """One reMask for each count of selected REs in words 0, 1 and 2."""
+    masks = []
+    for counts in itertools.product(range(5), repeat=3):
+        mask = 0
+        for k, count in enumerate(counts):
+            for lane in range(count):
+                mask |= 1 << (11 - 4 * k - lane)
+        if mask:
+            masks.append(mask)
+    return masks
+
+
+def case_counts(case, rng):
+    masks = count_masks()
+    rng.shuffle(masks)
+    per_symbol = NUM_PRB // 21
+    index = 0
+    layer_symbol = 0
+    base = {p: case.fresh_slot(p) for p in case.parts}
+    while index < len(masks):
+        for p in case.parts:
+            group = masks[index:index + per_symbol]
+            index += len(group)
+            if not group:
+                break
+            slot = (base[p] + layer_symbol // 14) % 16
+            symbol = layer_symbol % 14
+            for k, mask in enumerate(group):
+                case.desc(p, 7, slot, [symbol], start=21 * k, count=21, mask=mask,
+                          width=rng.randint(8, 16))
+            case.bf(p, 7, slot, symbol)
+        layer_symbol += 1
+        case.sync()
 
 
 def case_masks(case, rng):

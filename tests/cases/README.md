@@ -15,7 +15,9 @@ header, the script that the bench runs (C-plane words, layer-symbols, sync
 points, resets, figures), the expected sections of each partition in the order
 the model serves them, and the bytes of each distinct section. Beamformer data
 is not stored: the bench and the model both compute it from the seed of each
-layer-symbol.
+layer-symbol. A layer-symbol may name one PRB that is sent with up to seven
+words after its third; those words, which the partition must discard, carry
+the data of the inverted seed.
 
 | case | what it runs |
 |---|---|
@@ -26,7 +28,7 @@ layer-symbol.
 | idle | no traffic after reset, for the idle power window |
 | quarter | a quarter of the PRBs written, paced, with sparse sections |
 | random1, random2 | random slots, descriptors, PRB maps, configuration writes and discarded descriptors, with egress back-pressure and beamformer gaps |
-| reset | a reset in mid-traffic with the beamformer carrying on, traffic from the first cycle after reset, a reset restoring the configuration, a longer reset |
+| reset | a reset in mid-traffic with the beamformer carrying on, traffic from the first cycle after reset, a reset restoring the configuration, written-PRB maps clear after a reset, a longer reset |
 | review | the design review cases R1 to R5 |
-| age | an age limit of zero, an aged half not matched by the wrapped slot, expired descriptors returning their credits |
-| cases | late descriptors on both halves, a descriptor after its message ended, a symbol sent twice, unwritten PRBs, a layer-symbol without its last word, discarded descriptors, reserved words, unknown registers, retirement by a later slot |
+| age | an age limit of zero, retirement by a later slot returning the credit of the last queue entry with ages stopped, an aged half not matched by the wrapped slot, expired descriptors returning their credits |
+| cases | late descriptors on both halves, a descriptor after its message ended, a symbol sent twice, unwritten PRBs in both halves, a layer-symbol without its last word, discarded descriptors, reserved words, unknown registers, retirement by a later slot, retirement held back by a filling half, also at queue positions 8 and 15, a late descriptor behind nine waiting entries, discarded PRBs of 273 or more, words after the third of a PRB, every reMask in short sections, every count of selected REs per word in 21-PRB sections |
