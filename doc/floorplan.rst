@@ -10,11 +10,11 @@ of both rows face the spine. Every signal pin of the top is on the south
 edge, under the partition pins that it feeds, and the wide buses run
 straight north on M7 over the lower partition into the spine.
 
-The figures below come from one flow run of the top through detailed
-placement (synthesis of the top's RTL, floorplan, power grid, placement),
-made with a stand-in abstract of the partition: 252 x 126 um, its ports on
-the south edge in the partition's pin order, power pins as M6 straps, and a
-Liberty view whose arcs are the partition boundary budget (500 ps setup at
+The figures below come from the last flow run of the top through detailed
+placement (synthesis of the top's RTL, floorplan, power grid, placement and
+the placement checks, 6 minutes on 8 threads), made with a stand-in abstract
+of the partition: 252 x 126 um, its ports on the south edge in the
+partition's pin order, power pins as M6 straps, and a Liberty view whose arcs are the partition boundary budget (500 ps setup at
 inputs, 500 ps clock to output). They are estimates until the partition's own
 abstract replaces the stand-in. Areas and cell counts are the top's own
 logic, without the partitions.
@@ -22,9 +22,9 @@ logic, without the partitions.
 Outline
 -------
 
-The partition is a 2:1 block of about 252 x 126 um (specification,
-"Floorplan"), and every gap between partitions, and between a partition and
-the die edge, is a channel of at most 12 um.
+The partition is a 2:1 block of about 252 x 126 um, sized in its own
+floorplan, and every gap between partitions, and between a partition and the
+die edge, is a channel of at most 12 um.
 
 Across, four columns of 252 um and three 12 um gaps take 1,044 um. The column
 pitch is snapped down to a multiple of 0.432 um, the common multiple of the
@@ -41,7 +41,8 @@ its pin.
 
 The script that places the partitions derives all of these from the die and
 the partition abstract, and the flow stops when any channel comes out wider
-than 12 um. The placement gate measures them again on the placed database.
+than 12 um. A check after detailed placement measures them again on the
+placed database.
 
 .. list-table:: Channels as placed
    :header-rows: 1
@@ -86,7 +87,8 @@ column reset stage and its column of the ``cp`` decoder
 the pin reset stage stay at the centre. Synthesis keeps the register names
 but not the gate names, so a gate goes with the registers and partition pins
 that it feeds, traced back from them, and a gate that feeds none of them
-takes the region of its neighbours. The centre region is as wide as its cells need at 50%.
+takes the region of its neighbours. The centre region is as wide as its
+cells need at 50%.
 
 .. list-table:: Spine regions at the floorplan
    :header-rows: 1
@@ -98,28 +100,28 @@ takes the region of its neighbours. The centre region is as wide as its cells ne
      - use of its rows
    * - column 0
      - 0 to 265.8
-     - 4,179
+     - 4,187
      - 761
      - 29%
    * - column 1
-     - 265.8 to 518.5
-     - 4,179
+     - 265.8 to 519.3
+     - 4,187
      - 761
      - 31%
    * - centre
-     - 518.5 to 541.5
-     - 787
-     - 113
+     - 519.3 to 540.7
+     - 616
+     - 105
      - 50%
    * - column 2
-     - 541.5 to 793.7
-     - 4,179
+     - 540.7 to 793.7
+     - 4,187
      - 761
      - 31%
    * - column 3
      - 793.7 to 1,060
-     - 4,202
-     - 763
+     - 4,285
+     - 766
      - 29%
 
 A sixth region along the south margin holds the port buffers, which the flow
@@ -127,7 +129,7 @@ inserts itself ahead of global placement for that reason. The regions guide
 global placement only. The legalizer failed on them (DPL-0017 on a cell
 inside its region at 30% use, with or without the region type changed), so
 they are removed before detailed placement. Legalization then moved cells by
-0.24 um on average and 62 um at most, and the wire length changed by 1%.
+0.25 um on average and 63 um at most, and the wire length changed by 1%.
 
 Pins
 ----
@@ -141,7 +143,8 @@ The two partitions of a column share the x of each pin, so their bits
 alternate along the edge (``bf_data[256 + 5]``, ``bf_data[384 + 5]``,
 ``bf_data[256 + 6]``, and so on under column 1). The top's own chains 96 to
 105 have their pins under the tenth of the die that each chain covers, since
-the chains are cut from the top's flops in order of x. The shared ports
+the chains are cut from the top's flops in order of x (10 chains of 617 or
+618 of the top's 6,172 flops in the run). The shared ports
 (``cp``, ``clk``, ``rst_n`` and ``scan_en``, 109 pins) sit at the die centre,
 with ``clk`` in the middle.
 
@@ -149,8 +152,7 @@ Pins are at least 0.192 um (three M7 tracks) apart and keep one track clear
 of each M7 power strap, so they are pushed east of their target where they
 crowd, and back west at the east end of the die. At four tracks, pins
 drifted 9.5 um on average and 42 um at most from the partition pin they
-feed. At three tracks the drift is PIN_MEAN um on average and PIN_MAX um at
-most.
+feed. At three tracks the drift is 0.9 um on average and 7.1 um at most.
 
 Power grid
 ----------
@@ -194,7 +196,8 @@ A bump is taken as a 16 um square. Because the M9 straps alternate every
 5 um and sit 2.5 um either side of each bump column, two straps of each net
 pass under every bump, whichever its net. Each bump is fed on its own net's
 straps under its footprint, at points 4 um apart along each strap, which
-gives 424 VDD and 416 VSS feed points. These are sign-off's power sources.
+gives 424 VDD and 416 VSS feed points. These are sign-off's power sources,
+and the same strap pieces are the top's VDD and VSS pins (210 pins on M9).
 The list is generated from the bump pitch, the die and the M9 straps of the
 floorplan database, and the generator stops if any bump has no strap of its
 net under it.
@@ -203,9 +206,9 @@ IR drop
 -------
 
 Static drop is linear in current, so the specification's 3% per rail at 1.25
-times burst power is 2.4% at burst power, and the peak workload draws at
-least the burst's power, so holding 2.4% at the peak workload is stricter.
-The partition's grid hangs on the top's, so the two drops add, and the limit
+times burst power is 2.4% at burst power. The peak workload draws at least
+the burst's power, which makes 2.4% at the peak workload the stricter form.
+The partition's grid hangs on the top's and the two drops add, so the limit
 is shared out between the levels:
 
 .. list-table::

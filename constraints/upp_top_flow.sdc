@@ -1,0 +1,59 @@
+# upp_top, place-and-route constraints (ps, fF)
+
+# Clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Board drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Beamformer ingress
+set bf_in [get_ports -filter "direction == input" bf_*]
+set bf_out [get_ports -filter "direction == output" bf_*]
+set_input_delay {*}$outside -max 400 $bf_in
+set_input_delay {*}$outside -min 0 $bf_in
+set_output_delay {*}$outside -max 450 $bf_out
+set_output_delay {*}$outside -min 0 $bf_out
+
+# C-plane descriptors and configuration
+set cp_in [get_ports -filter "direction == input" cp_*]
+set cp_out [get_ports -filter "direction == output" cp_*]
+set_input_delay {*}$outside -max 500 $cp_in
+set_input_delay {*}$outside -min 0 $cp_in
+set_output_delay {*}$outside -max 450 $cp_out
+set_output_delay {*}$outside -min 0 $cp_out
+
+# Egress to the framer
+set eg_in [get_ports -filter "direction == input" eg_*]
+set eg_out [get_ports -filter "direction == output" eg_*]
+set_input_delay {*}$outside -max 500 $eg_in
+set_input_delay {*}$outside -min 0 $eg_in
+set_output_delay {*}$outside -max 450 $eg_out
+set_output_delay {*}$outside -min 0 $eg_out
+
+# Reset and scan
+set other_in [get_ports {rst_n scan_en scan_in[*]}]
+set other_out [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 500 $other_in
+set_input_delay {*}$outside -min 0 $other_in
+set_output_delay {*}$outside -max 450 $other_out
+set_output_delay {*}$outside -min 0 $other_out
+
+# Scan enable
+# scan_en has no case analysis here, unlike in both sign-off modes. With the clock
+# gates' test enables held, OpenSTA passes no clock through them and the flow would
+# repair no hold on the gated flops' scan paths.
+# scan_en is static in functional mode and switches only between shift and capture,
+# where sign-off's shift mode gives an input half of the 5 ns period. At the core clock
+# the flow would build a 6,000-load tree across the die for a speed it never needs,
+# so its setup is bounded by the shift budget instead.
+set_max_delay 2500 -from [get_ports scan_en]
