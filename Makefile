@@ -30,9 +30,10 @@ bench-part:
 bench-top:
 	signoff run signoff/upp_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top
 
-early: part-place top-synth
+early: part-place part-placed-views
 	signoff run signoff/upp_part.toml --early $(PART_PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part.early
-	signoff run signoff/upp_top.toml --early $(TOP_SYNTH_V) -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top.early
+	$(MAKE) top-synth PART_VIEWS=$(abspath $(PART_PLACED_VIEWS))
+	signoff run signoff/upp_top.toml --early $(TOP_SYNTH_V) -D part_views=$(PART_PLACED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top.early
 
 # protocol models, outside CI
 model:
@@ -40,3 +41,28 @@ model:
 
 clean:
 	rm -rf $(BUILD)/upp_part $(BUILD)/upp_top $(BUILD)/signoff-ci
+
+# Partition views from its placed database, so that CI can synthesize the top and hold
+# its constraints to the specification without a routed partition
+PART_PLACED_VIEWS = $(BUILD)/upp_part/placed_views
+PART_PLACED_VIEW_FILES = $(PART_PLACED_VIEWS)/upp_part.lef \
+  $(foreach corner,slow typical fast,$(PART_PLACED_VIEWS)/upp_part_$(corner).lib)
+PART_PLACED_VIEW_LIBS_slow = WC_NLDM_LIB_FILES
+PART_PLACED_VIEW_LIBS_typical = TC_NLDM_LIB_FILES
+PART_PLACED_VIEW_LIBS_fast = BC_NLDM_LIB_FILES
+
+$(PART_PLACED_VIEWS)/upp_part.lef: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
+	mkdir -p $(@D)
+	. $(UPP_PART_WORK)/flow_vars.sh && VIEW_KIND=lef VIEW_LIBS="$${WC_NLDM_LIB_FILES} $${ADDITIONAL_LIBS}" \
+	  VIEW_ODB=$(PART_PLACED_ODB) VIEW_SDC=constraints/upp_part_views.sdc VIEW_OUT=$@ \
+	  timeout 900 openroad -no_init -exit flow/upp_part/placed_view.tcl > $@.log 2>&1
+
+$(PART_PLACED_VIEWS)/upp_part_%.lib: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
+	mkdir -p $(@D)
+	. $(UPP_PART_WORK)/flow_vars.sh && VIEW_KIND=lib VIEW_CORNER=$* \
+	  VIEW_LIBS="$${$(PART_PLACED_VIEW_LIBS_$*)} $${ADDITIONAL_LIBS}" \
+	  VIEW_ODB=$(PART_PLACED_ODB) VIEW_SDC=constraints/upp_part_views.sdc VIEW_OUT=$@ \
+	  timeout 900 openroad -no_init -exit flow/upp_part/placed_view.tcl > $@.log 2>&1
+
+.PHONY: part-placed-views
+part-placed-views: $(PART_PLACED_VIEW_FILES)
