@@ -384,3 +384,66 @@ mode holds the scan enable at 1 on the scan flops' own pins and leaves the
 gates' test enables free, because with the test enable held at 1 OpenSTA
 passes no clock edge through the gate and the gated flops would go untimed.
 The ``func`` mode holds ``scan_en`` at 0.
+
+Physical plan
+-------------
+
+Partition
+~~~~~~~~~
+
+The partition is a 2:1 rectangle of 274.32 x 137.16 um. The eight SRAMs
+(16.72 x 84 um each, 11,236 um2 together) stand in a row along the north edge
+as four facing pairs. Pair ``i`` holds bank ``i`` of both halves, and half 0's
+bank is mirrored so that both pin edges face a channel of about 16 um. Write
+data is registered at each channel mouth, and so is the half-selected read
+data. The logic band between the SRAMs and the pins runs west to east in
+data-flow order: writer, queue and scheduler, compaction, BFP, packer. All
+ports are on the south edge, west to east: ``bf`` in lane order, ``cp``,
+``clk`` and ``rst_n``, ``eg``, and scan.
+
+The outline comes from the first placement, not from synthesis. Utilization
+counts cells, taps and macros over the core. The core is 37,626 um2, so 53%
+is 19,942 um2, of which the SRAMs take 11,236 and the cells and taps 8,706.
+The first placement read 49.5%, and the clock tree, repair and the SRAM hold
+buffers add 8 to 24% of cell area after it, which brings the final layout to
+between 52% and 55%. The partition routes on M1 to M6, with M5 and M6 straps
+over the SRAMs and its power pins on M6.
+
+Top
+~~~
+
+The top holds the partitions in two rows of four along a horizontal spine,
+``u_part(2c)`` above and ``u_part(2c+1)`` below, mirrored so that both port
+edges face the spine. The spine and every other gap is a channel of at most
+12 um, and the spine holds all top logic. Pins are on the south edge under
+their own column, signals use M1 to M7, and M8 and M9 carry power. The
+floorplan document derives the outline, the channels and the bump array.
+
+Power and IR
+~~~~~~~~~~~~
+
+Power and IR are computed at SS, 0.63 V, 100 C. The requirement is a static
+drop of at most 3% per rail at 1.25 times burst power. Drop is linear in
+current, so we hold 2.4% (3% divided by 1.25) at the peak workload's power,
+which is the stricter bar whenever the peak draws more than the burst. The levels' drops add, so the budget
+is shared as 1.9% at the top and 0.5% in each partition. The top is fed from
+M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
+the straps under its footprint.
+
+The SRAMs' share is an estimate (5 mW a cycle enabled, 0.2 mW disabled):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - SRAMs enabled each cycle
+     - SRAM power per partition
+   * - burst
+     - one read, one write
+     - 2 x 5 + 6 x 0.2 = 11.2 mW
+   * - peak
+     - four reads, one write
+     - 5 x 5 + 3 x 0.2 = 25.6 mW
+   * - idle
+     - none
+     - 8 x 0.2 = 1.6 mW
