@@ -16,7 +16,7 @@ include flow/upp_top/top.mk
 all: handoff
 
 # checks that CI runs on every landing
-check: check-model check-cases bench-part bench-top part-place floorplan-check early
+check: check-model check-cases bench-part bench-top part-place floorplan-check scan-clock-check early
 
 check-model:
 	$(PYTHON) -m pytest -q model
@@ -66,3 +66,12 @@ $(PART_PLACED_VIEWS)/upp_part_%.lib: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_va
 
 .PHONY: part-placed-views
 part-placed-views: $(PART_PLACED_VIEW_FILES)
+
+# Every scan flop of the placed partition sees a timed scan_clk edge in sign-off's
+# shift mode
+.PHONY: scan-clock-check
+scan-clock-check: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
+	. $(UPP_PART_WORK)/flow_vars.sh && CHECK_ODB=$(PART_PLACED_ODB) CHECK_SDC=constraints/upp_part_shift.sdc \
+	  CHECK_CLOCK=scan_clk timeout 900 openroad -no_init -exit flow/common/check_scan_clocks.tcl \
+	  > $(UPP_PART_WORK)/check_scan_clocks.log 2>&1; status=$$?; \
+	  grep '^check_scan_clocks:' $(UPP_PART_WORK)/check_scan_clocks.log; exit $$status
