@@ -52,8 +52,11 @@ set_output_delay {*}$outside -min 0 $other_out
 # scan_en has no case analysis here, unlike in both sign-off modes. With the clock
 # gates' test enables held, OpenSTA passes no clock through them and the flow would
 # repair no hold on the gated flops' scan paths.
-# scan_en is static in functional mode and switches only between shift and capture,
-# where sign-off's shift mode gives an input half of the 5 ns period. At the core clock
-# the flow would build a 6,000-load tree across the die for a speed it never needs,
-# so its setup is bounded by the shift budget instead.
+# scan_en is static in functional mode and switches only between shift and capture.
+# Sign-off's shift mode gives it an input delay of 2.5 ns of the 5 ns shift period, so
+# it must reach every enable pin within about 2.4 ns after that. The bound below counts
+# from the clock edge and includes the 0.5 ns input delay set above, which leaves the
+# tree 1.9 ns after uncertainty and the enable's setup, about 0.5 ns inside the shift
+# budget. At the core clock the flow would instead build a 6,200-load tree for a speed
+# that scan never uses.
 set_max_delay 2500 -from [get_ports scan_en]

@@ -10,11 +10,15 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # Scan enable
-# Every scan flop of the top shifts, so SE is held at 1 on the flops themselves. The
-# clock gates' test enables stay free, because OpenSTA passes no clock edge through an
-# ICG whose SE is held at 1 and the gated flops would go untimed.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+# The synthesized netlist has no scan flops yet, since the flow swaps them in after the
+# floorplan, so the mode holds nothing there.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  # Every scan flop of the top shifts, so SE is held at 1 on the flops themselves. The
+  # clock gates' test enables stay free, because OpenSTA passes no clock edge through
+  # an ICG whose SE is held at 1 and the gated flops would go untimed.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+}
 
 # Reset
 # Reset is held inactive while the chains shift, so no flop is cleared under shift.

@@ -38,8 +38,9 @@ fail. The bad inputs were made in scratch copies and are not committed.
      - the tests that apply the same checks to them fail, as expected
    * - Murphi models (``model/murphi/run.sh``)
      - ten broken copies of rules
-     - nine failed at once; the tenth failed once halves could age in any
-       cycle, which is now part of the model's rule set
+     - nine failed; the tenth failed only in a variant in which halves may
+       age in any cycle, which takes 13 minutes and is not part of
+       ``make model``
    * - top channel widths (``flow/upp_top/floorplan.tcl``)
      - the channel limit tightened to 11.96 um
      - the flow stopped on the 11.97 um spine

@@ -26,3 +26,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include $(PART_FLOW)/synth.mk
 include $(PART_FLOW)/floorplan.mk
 include $(PART_FLOW)/place.mk
+include $(PART_FLOW)/cts.mk
+include $(PART_FLOW)/route.mk
+include $(PART_FLOW)/final.mk

@@ -2,16 +2,21 @@
 
 # Tree
 # The hook sets the clock wire estimate to the upper layers and takes the SRAMs
-# off the tree; BUFx12 drives every level.
+# off the tree. BUFx12 drives every level.
 export PRE_CTS_TCL      = $(PART_FLOW)/pre_cts.tcl
 export CTS_WIRE_LAYER   = M5
-export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+export CTS_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST     = $(CTS_CLOCK_BUFFER)
 
-# Timing repair after the tree
-# Port delays refer to the mean clock arrival, so the SDC is read again once
-# the tree is built and the stock repair inside the tree step is skipped.
+# After the tree
+# Port registers are moved to within PORT_SKEW_PS of the mean arrival at the slow
+# corner, and the SRAMs join the register tree. Port delays refer to the mean
+# arrival, so the SDC is read again once the tree is built and the stock repair
+# inside the tree step is skipped.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PART_FLOW)/post_cts.tcl
 export PART_TIMING_SDC    = $(PART_ROOT)/constraints/upp_part_flow.sdc
+export PORT_SKEW_PS       = 25
+export SRAM_CLOCK_LEAD_PS = 25
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10

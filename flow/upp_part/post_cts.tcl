@@ -1,51 +1,304 @@
-# upp_part after the clock tree: SRAM clocks, constraints and timing repair
+# upp_part after the clock tree: port registers, SRAM clocks, constraints and repair
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_cell [lindex [get_lib_cells */$::env(CTS_CLOCK_BUFFER)] 0]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)]
+
+# Registers on port paths: the ends of paths from the inputs and the starts of
+# paths to the outputs. scan_en reaches every flop and is left out, and so are
+# clock gates and SRAMs, which are no sinks of the tree.
+set register_clocks [lmap pin [all_registers -clock_pins] {
+  expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] ? [continue] : $pin}
+}]
+set registers {}
+foreach pin $register_clocks { dict set registers [get_full_name [get_cells -of_objects $pin]] $pin }
+set inputs [lmap port [all_inputs -no_clocks] {
+  expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}
+}]
+set port_clocks {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
+  if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
+  if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
+}
+set port_clocks [dict values $port_clocks]
+utl::info FLW 9510 "[llength $port_clocks] registers on port paths."
+
+# Padding ahead of the ungated port registers
+# The builder pads the ungated branch with a chain of single-load buffers to
+# match the gated branches, and it ends later than the mean arrival. Stages come
+# out of that chain until the ungated port registers are centred on the mean.
+estimate_parasitics -placement
+set total 0.0
+foreach pin $register_clocks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+set mean [expr {$total / [llength $register_clocks]}]
+set ungated 0
+set offsets {}
+set stages {}
+foreach pin $port_clocks {
+  set chain {}
+  set net [get_nets -of_objects $pin]
+  set gated 0
+  while {1} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} { break }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set gated 1
+      break
+    }
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+      lappend chain [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  if {$gated} { continue }
+  incr ungated
+  lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+  foreach name $chain { dict incr stages $name }
+}
+set padding [lmap {name count} $stages { expr {$count == $ungated ? $name : [continue]} }]
+if {$ungated && [llength $padding]} {
+  set delays [lmap name $padding {
+    set cell [get_cells $name]
+    expr {[get_property [get_pins -of_objects $cell -filter "direction == output"] arrival_max_rise]
+          - [get_property [get_pins -of_objects $cell -filter "direction == input"] arrival_max_rise]}
+  }]
+  set stage [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  set centre [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2}]
+  set count [expr {min(max(round($centre / $stage), 0), [llength $padding] - 1)}]
+  utl::info FLW 9518 [format "%d ungated port registers %.1f to %.1f ps from the mean, %d padding stages of %.1f ps, %d taken out." \
+    $ungated [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $padding] $stage $count]
+  if {$count > 0} {
+    remove_buffers {*}[lrange [lreverse $padding] 0 [expr {$count - 1}]]
+  }
+}
+
+# Port registers to the mean arrival
+# At the slow corner, a port register more than PORT_SKEW_PS after the mean moves
+# up to the net ahead of its leaf buffer, and one more than PORT_SKEW_PS ahead
+# gets one more buffer stage. A register moves one way only, and the step repeats
+# until none is outside.
+estimate_parasitics -placement
+set moved {}
+for {set round 1} {$round <= 8} {incr round} {
+  set total 0.0
+  foreach pin $register_clocks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  set mean [expr {$total / [llength $register_clocks]}]
+  set early {}
+  set late {}
+  foreach pin $port_clocks {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set direction [expr {[dict exists $moved $pin] ? [dict get $moved $pin] : ""}]
+    if {$offset < -$::env(PORT_SKEW_PS) && $direction ne "up"} {
+      dict lappend early [get_nets -of_objects $pin] $pin
+    } elseif {$offset > $::env(PORT_SKEW_PS) && $direction ne "down"} {
+      # A gated register moves with its clock gate, a free one by itself.
+      set mover $pin
+      set net [get_nets -of_objects $pin]
+      while {1} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} { break }
+        set cell [get_cells -of_objects $driver]
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+          set mover [get_pins -of_objects $cell -filter "is_clock"]
+          break
+        }
+        set net [get_nets -of_objects $input]
+      }
+      dict lappend late $mover $pin
+    }
+  }
+  utl::info FLW 9512 [format "Round %d: mean arrival %.1f ps; port registers early on %d nets, late on %d." \
+    $round $mean [dict size $early] [dict size $late]]
+  if {![dict size $early] && ![dict size $late]} { break }
+
+  # One more stage, at the net's driver, so the wire to the other loads stays as it was
+  set index 0
+  dict for {net pins} $early {
+    set db_net [sta::sta_to_db_net $net]
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
+    }
+    foreach bterm [$db_net getBTerms] {
+      set box [$bterm getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_clock_delay_${round}_$index -net_name port_clock_${round}_$index
+    foreach pin $pins { dict set moved $pin down }
+    incr index
+  }
+
+  # Up one level, past a buffer of the tree, to a net that a buffer drives
+  set undo {}
+  dict for {mover pins} $late {
+    set net [get_nets -of_objects $mover]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_buffer]} {
+      continue
+    }
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set parent [get_nets -of_objects $input]
+    set parent_driver [lindex [get_pins -quiet -of_objects $parent -filter "direction == output"] 0]
+    if {$parent_driver eq "" || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $parent_driver]] is_buffer]} {
+      continue
+    }
+    set before 0.0
+    foreach pin $pins { set before [expr {$before + abs([get_property $pin arrival_max_rise] - $mean)}] }
+    set iterm [sta::sta_to_db_pin $mover]
+    lappend undo [list $iterm [$iterm getNet] $pins $before]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $parent]
+    foreach pin $pins { dict set moved $pin up }
+  }
+  estimate_parasitics -placement
+
+  # A move that leaves its registers further from the mean is taken back.
+  set restored 0
+  foreach entry $undo {
+    lassign $entry iterm old_net pins before
+    set after 0.0
+    foreach pin $pins { set after [expr {$after + abs([get_property $pin arrival_max_rise] - $mean)}] }
+    if {$after > $before} {
+      $iterm disconnect
+      $iterm connect $old_net
+      incr restored
+    }
+  }
+  if {$restored} {
+    utl::info FLW 9517 "Took back $restored of [llength $undo] moves that left their registers further from the mean."
+    estimate_parasitics -placement
+  }
+}
+set outside 0
+foreach pin $port_clocks {
+  if {abs([get_property $pin arrival_max_rise] - $mean) > $::env(PORT_SKEW_PS)} {
+    incr outside
+    utl::warn FLW 9513 [format "%s stays %.1f ps from the mean arrival." [get_full_name $pin] \
+      [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  }
+}
+utl::info FLW 9514 "[expr {[llength $port_clocks] - $outside}] of [llength $port_clocks] port registers within $::env(PORT_SKEW_PS) ps of the mean arrival."
 
 # Register tree: the clock nets that the clock port reaches through buffers
-# alone, each with the number of registers it clocks
+# alone, and of those the leaf nets that clock registers
 set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
-set register_clocks {}
-foreach pin [all_registers -clock_pins] { dict set register_clocks [get_full_name $pin] 1 }
-set queue [list [get_nets -of_objects $clock_port]]
+set register_iterms {}
+foreach pin $register_clocks { dict set register_iterms [sta::sta_to_db_pin $pin] 1 }
+set queue [list [[$block findBTerm [get_full_name $clock_port]] getNet]]
 set leaves {}
+set parents {}
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set registers 0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      set next [get_nets -quiet -of_objects $output]
-      if {[llength $next]} { lappend queue $next }
-    } elseif {[dict exists $register_clocks [get_full_name $pin]]} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {[get_property $cell is_buffer]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+          dict set parents [$output getNet] $net
+        }
+      }
+    } elseif {[dict exists $register_iterms $iterm]} {
       incr registers
     }
   }
   if {$registers > 0} { lappend leaves $net }
 }
 
-# SRAM clock pins on the nearest leaf net of the register tree
-# A leaf buffer next to the SRAM clocks it with the registers around it, and
-# hold repair then works against one arrival instead of two trees.
+# SRAM clocks
+# Each SRAM gets a clock buffer beside its clock pin, at the top of its channel.
+# It is fed from the net ahead of the nearest leaf of the register tree, so its
+# own stage stands in for the leaf buffer.
+set index 0
+set sram_buffers {}
 foreach entry $::sram_clock_pins {
   set iterm [lindex $entry 0]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e30
   foreach net $leaves {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    lassign [$inst getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
-  $iterm connect [sta::sta_to_db_net $best]
-  utl::info FLW 9511 [format "%s/%s on %s, driver %.1f um away." [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [get_full_name $best] [expr {$best_distance / 1000.0}]]
+  set source [expr {[dict exists $parents $best] ? [dict get $parents $best] : $best}]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $x [expr {$y - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  dict set sram_buffers $iterm $buffer
+  utl::info FLW 9515 [format "%s/%s through %s from %s, %.1f um from the nearest leaf buffer." \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$source getName] \
+    [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+
+# SRAM clocks to just ahead of the mean arrival
+# An SRAM clocked SRAM_CLOCK_LEAD_PS ahead of the registers needs fewer hold
+# cells at its inputs, and its read data keeps about 200 ps of hold to spare. A
+# buffer whose SRAM arrives later than that moves up the tree, one level a round.
+proc sram_arrival {iterm} {
+  set pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
+  return [get_property $pin arrival_max_rise]
 }
 estimate_parasitics -placement
+set target [expr {$mean - $::env(SRAM_CLOCK_LEAD_PS)}]
+for {set round 1} {$round <= 4} {incr round} {
+  set undo {}
+  foreach entry $::sram_clock_pins {
+    set iterm [lindex $entry 0]
+    set before [expr {[sram_arrival $iterm] - $target}]
+    if {$before <= $::env(PORT_SKEW_PS)} { continue }
+    set input [[dict get $sram_buffers $iterm] findITerm A]
+    set source [$input getNet]
+    if {![dict exists $parents $source]} { continue }
+    lappend undo [list $iterm $input $source $before]
+    $input disconnect
+    $input connect [dict get $parents $source]
+  }
+  if {![llength $undo]} { break }
+  estimate_parasitics -placement
+  set restored 0
+  foreach entry $undo {
+    lassign $entry iterm input source before
+    if {abs([sram_arrival $iterm] - $target) > abs($before)} {
+      $input disconnect
+      $input connect $source
+      incr restored
+    }
+  }
+  utl::info FLW 9519 "SRAM round $round: [llength $undo] clock buffers moved up, $restored taken back."
+  if {$restored} { estimate_parasitics -placement }
+  if {$restored == [llength $undo]} { break }
+}
+foreach entry $::sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
+  utl::info FLW 9516 [format "%s/%s arrives %.1f ps after the clock edge, %.1f ps from the mean, slew %.1f ps." \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [get_property $pin arrival_max_rise] \
+    [expr {[get_property $pin arrival_max_rise] - $mean}] [get_property $pin slew_max_rise]]
+}
 
 # Constraints against the built tree
 set ::clock_tree_built 1

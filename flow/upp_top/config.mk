@@ -18,9 +18,17 @@ export SDC_FILE = $(TOP_ROOT)/constraints/upp_top_flow.sdc
 PART_VIEWS ?= $(TOP_ROOT)/build/upp_part
 export ADDITIONAL_LEFS = $(PART_VIEWS)/upp_part.lef
 export ADDITIONAL_LIBS = $(PART_VIEWS)/upp_part_slow.lib
+export ADDITIONAL_GDS = $(wildcard $(PART_VIEWS)/upp_part.gds)
+# A stand-in partition has no layout, and the GDS then keeps an empty cell for it.
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,upp_part)
 
-# Corner and cells
+# Corners and cells
+# Synthesis maps at SS. Every stage after it times SS and FF together, each with the
+# partition's view of that corner.
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/upp_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/upp_part_fast.lib
 export ASAP7_USE_VT = LVT RVT
 
 # Synthesis; the spine modules are kept through mapping so that cells count by module
@@ -31,9 +39,19 @@ export SYNTH_CLOCK_GATE_MIN_FLOPS = 4
 export ABC_AREA = 0
 
 # Floorplan
-export DIE_AREA = 0 0 1060 280
-export CORE_AREA = 0 0.27 1060 279.72
+# The die follows from the partition abstract: four columns and two rows at the partition's
+# size, channels of at most 12 um, and the margins below (flow/upp_top/outline.tcl).
 export TOP_CHANNEL_UM = 12
+export TOP_SIDE_MARGIN_UM = 8.64
+export TOP_SOUTH_MARGIN_UM = 9.45
+export TOP_NORTH_MARGIN_UM = 9.45
+TOP_OUTLINE := $(shell tclsh $(TOP_FLOW)/outline.tcl $(PART_VIEWS)/upp_part.lef $(TOP_CHANNEL_UM) \
+  $(TOP_SIDE_MARGIN_UM) $(TOP_SOUTH_MARGIN_UM) $(TOP_NORTH_MARGIN_UM))
+ifneq ($(words $(TOP_OUTLINE)),8)
+  $(error no outline for the top from $(PART_VIEWS)/upp_part.lef)
+endif
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 export TOP_PIN_PITCH_UM = 0.192
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
@@ -55,7 +73,11 @@ export TOP_CENTER_DENSITY = 0.5
 
 # Placement
 export PLACE_DENSITY = 0.55
-export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's congestion estimate spreads every net over its bounding box, so the buses
+# that cross the lower row on M7 put horizontal demand over partitions that have no
+# horizontal layer free. It read 42% of its tiles overflowed whatever it did, while the
+# global router finds none, so routability is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement starts with remove_buffers, which would take the port buffers out
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
@@ -63,15 +85,46 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 
 # The top's own chains 96 to 105, stitched once the flops have places; the 12 chains of
 # each partition go straight to their ports in the RTL.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export TOP_PART_CHAINS = 12
 export TOP_SCAN_CHAINS = 10
 export TOP_SCAN_FIRST = 96
 export TOP_SCAN_MAX_FLOPS = 800
 export TOP_SCAN_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_SCAN_ENABLE_LEAF_FANOUT = 24
+export TOP_SCAN_ENABLE_BRANCH_FANOUT = 8
+export TOP_SCAN_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_SCAN_ENABLE_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/check_channels.tcl
 
 # Routing layers: signals on M2 to M7 (M1 inside the cells), M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The tree reaches each partition's clock pin earlier by the partition's insertion
+# delay from its Liberty view (no -no_insertion_delay here).
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export CTS_WIRE_LAYER = M5
+export CTS_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_CLOCK_BUFFER)
+
+# Timing repair after the tree
+# Port delays refer to the mean clock arrival, so the SDC is read again once the tree
+# is built and the stock repair inside the tree step is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_TIMING_SDC = $(TOP_ROOT)/constraints/upp_top_flow.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Global routing stops on any overflow, so detailed routing never starts from a
+# congested database. Timing is repaired after the tree, not again at global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl

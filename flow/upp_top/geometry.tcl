@@ -9,44 +9,55 @@ proc top_snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-proc top_geometry {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set die_w [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-  set die_h [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-
-  set master [[ord::get_db] findMaster upp_part]
-  if {$master eq "NULL"} {
-    utl::error FLW 100 "no upp_part abstract is loaded"
-  }
-  set part_w [expr {double([$master getWidth]) / $dbu}]
-  set part_h [expr {double([$master getHeight]) / $dbu}]
-  set channel $::env(TOP_CHANNEL_UM)
-
+# The outline follows from the partition: columns and rows at the partition's size plus
+# at most one channel, snapped down to the grids, and the margins as set. Pure Tcl, so
+# that the flow's configuration can size the die from the abstract alone.
+proc top_outline {part_w part_h channel side south north} {
   set column_pitch [top_snap [expr {$part_w + $channel}] $::top_grid_x]
   set gap_x [expr {$column_pitch - $part_w}]
-  set x0 [top_snap [expr {($die_w - 4 * $part_w - 3 * $gap_x) / 2}] $::top_grid_x]
-  set east_margin [expr {$die_w - $x0 - 3 * $column_pitch - $part_w}]
+  set x0 [top_snap $side $::top_grid_x]
+  set die_w [expr {2 * $x0 + 3 * $column_pitch + $part_w}]
 
   set row_pitch [top_snap [expr {$part_h + $channel}] $::top_grid_y]
   set spine [expr {$row_pitch - $part_h}]
-  set y_south [top_snap [expr {($die_h - 2 * $part_h - $spine) / 2}] $::top_grid_y]
+  set y_south [top_snap $south $::top_grid_y]
+  set north_margin [top_snap $north $::top_grid_y]
   set y_north [expr {$y_south + $row_pitch}]
-  set north_margin [expr {$die_h - $y_north - $part_h}]
+  set die_h [expr {$y_north + $part_h + $north_margin}]
 
   # every gap is a channel, the die edges included
-  foreach {name width} [list spine $spine column_gap $gap_x west $x0 east $east_margin \
-                          south $y_south north $north_margin] {
+  foreach {name width} [list spine $spine column_gap $gap_x side $x0 south $y_south north $north_margin] {
     if {$width > $channel + 1e-6 || $width < 0} {
       utl::error FLW 101 [format "%s channel is %.3f um, limit %.3f um" $name $width $channel]
     }
   }
 
   return [dict create die_w $die_w die_h $die_h part_w $part_w part_h $part_h \
-            column_pitch $column_pitch gap_x $gap_x x0 $x0 east_margin $east_margin \
+            column_pitch $column_pitch gap_x $gap_x x0 $x0 east_margin $x0 \
             spine $spine y_south $y_south y_north $y_north north_margin $north_margin \
             spine_y0 [expr {$y_south + $part_h}] spine_y1 $y_north]
+}
+
+proc top_geometry {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster upp_part]
+  if {$master eq "NULL"} {
+    utl::error FLW 100 "no upp_part abstract is loaded"
+  }
+  set geometry [top_outline [expr {double([$master getWidth]) / $dbu}] \
+                  [expr {double([$master getHeight]) / $dbu}] $::env(TOP_CHANNEL_UM) \
+                  $::env(TOP_SIDE_MARGIN_UM) $::env(TOP_SOUTH_MARGIN_UM) $::env(TOP_NORTH_MARGIN_UM)]
+
+  # The die was sized from the same abstract; a stale size would move every channel.
+  set die [$block getDieArea]
+  foreach {key size} [list die_w [$die dx] die_h [$die dy]] {
+    if {abs(round([dict get $geometry $key] * $dbu) - $size) > 1} {
+      utl::error FLW 104 [format "die %s is %.3f um, the partition abstract gives %.3f um" \
+        $key [expr {double($size) / $dbu}] [dict get $geometry $key]]
+    }
+  }
+  return $geometry
 }
 
 # Column of a partition and its place: u_part(2c) above the spine, u_part(2c+1) below it

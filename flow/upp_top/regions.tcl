@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 # Instance names: a partition index p goes to column p/2, a carrier index c to column c.
 # Other named cells of the spine go to the centre.
 set ::top_by_partition {^u_(?:bf_skid|reset_part)(\d+)[/.]}
+# The decoder's registers that face one partition (its valid, its ready and its credit
+# return) stand in that partition's column, next to its pins.
+set ::top_steer_by_partition {^u_cp_steer[/.](?:part_valid|part_up|return_q)\\?\[(\d+)\\?\]}
 set ::top_by_carrier {^u_(?:eg_merge|reset_column)(\d+)[/.]|^u_cp_steer[/.]g_column\\?\[(\d+)\\?\]}
 set ::top_at_center {^u_}
 
@@ -14,6 +17,9 @@ set ::top_at_center {^u_}
 proc top_assign_by_name {inst} {
   set name [$inst getName]
   if {[regexp $::top_by_partition $name -> index]} {
+    return [expr {$index / 2}]
+  }
+  if {[regexp $::top_steer_by_partition $name -> index]} {
     return [expr {$index / 2}]
   }
   if {[regexp $::top_by_carrier $name -> first second]} {

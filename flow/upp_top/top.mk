@@ -35,6 +35,32 @@ top-place: top-floorplan
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_OUT)/placed.sdc
 	$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk top-check
 
+# Clock tree, routing and the final stage with the partition GDS merged
+TOP_CTS_ODB = $(TOP_OUT)/cts.odb
+TOP_GRT_ODB = $(TOP_OUT)/grt.odb
+TOP_ROUTED_ODB = $(TOP_OUT)/routed.odb
+TOP_FINAL_ODB = $(TOP_OUT)/final.odb
+TOP_FINAL_GDS = $(TOP_OUT)/final.gds
+.PHONY: top-cts top-grt top-route top-final
+
+top-cts:
+	$(TOP_ORFS) cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_ODB)
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_ODB)
+
+top-route: top-grt
+	$(TOP_ORFS) route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTED_ODB)
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+
 # Unconstrained endpoints, unmatched constraints, illegal macros and open supplies on the
 # placed top, in the flow's SDC and in each sign-off mode
 TOP_CHECK_SDC = constraints/upp_top_flow.sdc constraints/upp_top_func.sdc constraints/upp_top_shift.sdc
