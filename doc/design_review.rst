@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later by a second reading of the plan.
-Each fault below was shown by a concrete failing case. The last column names
-the test or run that covers it. Bench runs are named as in the design's bench
-list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
+Rows M1 to M4 are faults that the Murphi models found. Each fault below was
+shown by a concrete failing case. The last column names the test or run that
+covers it. Bench runs are named as in the design's bench list
+(``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - high
      - A 4-bit slot number in the descriptor and in ``bf_tag``; matching on
        layer, slot and symbol.
-     - top bench run with every next slot's descriptors sent during the
-       current slot; Murphi message model with two slots
+     - bench run ``test=review`` at both levels; the Murphi message model
+       with two slots
    * - R2
      - One active layer and two full-band sections on symbol 13. While the
        reader serves the first, the writer claims the other half for the next
@@ -35,8 +36,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - Only the reader side retires a descriptor, after serving every symbol
        of its mask, after a later slot's layer-symbol of its layer or any
        layer-symbol two slots later, or at its age limit.
-     - top bench run with back-to-back symbols across a slot boundary and two
-       sections on the last symbol; both Murphi models
+     - bench run ``test=review``; both Murphi models
    * - R3
      - Eighteen fourteen-symbol sections to one partition. The seventeenth
        held ``cp_ready`` low for the whole port, other partitions' data was
@@ -46,8 +46,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - Sixteen credits per partition in ``upp_cp_steer``; a descriptor without
        a credit is dropped and flagged on ``cp_drop``; the port never stalls
        for one partition.
-     - top bench run that overloads one partition while the others carry
-       traffic
+     - bench run ``test=review`` (exactly two drops at the top)
    * - R4
      - With two top stages, a partition input register and a registered full
        flag, descriptors accepted in the five cycles after the sixteenth reach
@@ -55,8 +54,8 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - high
      - The credit counters of R3 sit at the port, so the decision is made
        where the descriptor is accepted.
-     - top bench run with twenty descriptors to one partition back to back
-       (exactly four dropped); Murphi reader pipeline model
+     - bench run ``test=review`` (exactly four drops); the Murphi reader
+       pipeline model
    * - R5
      - Descriptor D1, a configuration write, then D2, all for layer 0 with
        full symbol masks. At every later symbol D1 and D2 are served from one
@@ -65,8 +64,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - medium
      - Each queue entry keeps a copy of the configuration fields that shape
        its sections, taken at arrival.
-     - top bench run with a ``ROUND_MODE`` write between two descriptors of
-       one layer
+     - bench run ``test=review``
    * - R6
      - With the clock gates' test enable held at 1, OpenSTA passes no clock
        edge through the gate, so the flow would not time the gated flops in
@@ -85,8 +83,8 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
        stream, padding only at the message end. A section of ``N`` such PRBs
        runs at ``16N / (6 + 5N)``, at least 3 from 18 PRBs up. Shorter sparse
        sections fall below 3 because of their header bytes, a known limit.
-     - bench figure ``sparse_min_re_per_kcycle``; the printed rate of a
-       single short section
+     - bench run ``test=sparse``: figure ``sparse_min_re_per_kcycle`` (the run
+       fails below 3,000) and ``short_section_re_per_kcycle``
    * - R8
      - Four full-band sections with reMasks 0x111, 0x222, 0x444 and 0x888 read
        four words and write one every cycle, 25.6 mW of SRAM per partition
@@ -104,7 +102,8 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - medium
      - The outline is derived from the first repaired placement, about
        252 x 126 um.
-     - the project's floorplan check on the final layout
+     - the outline was derived from the first placement (274.32 x 137.16 um);
+       the floorplan check on the final layout is still to run
    * - C1
      - The last layer-symbol before a pause (layer 7, slot 5, symbol 13) stays
        full. Fifteen slots later the next slot 5's descriptor for layer 7
@@ -114,7 +113,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - A full half that is neither pending nor being read becomes free at
        ``AGE_LIMIT`` (4,096-cycle ticks, about 1 ms by default), well below
        the sixteen slots after which slot numbers repeat.
-     - top bench run with a pause longer than a small ``AGE_LIMIT``
+     - bench run ``test=age``
    * - C2
      - Sign-off's shift mode held ``scan_en`` at 1 on the port, which also
        holds the clock gates' test enables, so the gated flops (over 90%) got
@@ -123,7 +122,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - Sign-off's shift mode sets the case value on the scan flops' own scan
        enable pins and leaves the gates' test enables free; a script fails if
        any scan flop's clock pin has no ``scan_clk``.
-     - sign-off timing in ``shift``; the project's clock-pin check
+     - sign-off timing in ``shift``; ``make scan-clock-check``
    * - C3
      - Only layer 0 active. Half 0 holds symbol 12 (full, idle) and half 1
        holds symbol 13 being drained. A late descriptor for symbols 12 and 13
@@ -133,8 +132,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - Each entry records its served symbols. It retires when all are served,
        and the later-slot rule waits while a filling or full half holds one
        of its unserved symbols. A pending half cannot be reclaimed.
-     - top bench run with the late descriptor over both halves; both Murphi
-       models
+     - bench run ``test=cases``; both Murphi models
    * - C4
      - A half is full with no matching descriptor. Descriptor A arrives and
        makes a message shorter than one word. Kept open, it waits for the
@@ -146,7 +144,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
        later descriptor starts another message with the same header; a
        layer-symbol without sections sends nothing. The reference model
        accepts either grouping.
-     - top bench run with a descriptor after its message ended
+     - bench run ``test=cases``
    * - C5
      - Descriptor D for layer 0, slot 5, symbol 13 arrives after its half was
        reclaimed. The carrier pauses. D stays queued, since every retirement
@@ -154,8 +152,7 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
        next slot 5 sixteen slots later while holding a credit all the while.
      - high
      - A descriptor also retires at its age limit and returns its credit.
-     - top bench run in which an unserved descriptor expires and later
-       descriptors are not dropped
+     - bench run ``test=age``
    * - C6
      - Reset after word 400 of a layer-symbol. The beamformer is not reset and
        carries on with words whose ``bf_first`` is 0. Waiting for
@@ -164,4 +161,37 @@ list (``tb/upp_top_tb.sv`` and ``tb/upp_part_tb.sv``).
      - medium
      - After reset the writer accepts and discards words until the first one
        with ``bf_first``.
-     - top bench reset run with a beamformer that continues through the reset
+     - bench run ``test=reset``
+   * - M1
+     - The reader takes descriptor D for a one-cycle section. The registered
+       next entry still shows D in the following cycle, so D is taken and sent
+       twice.
+     - high
+     - The reader ignores the next entry of a half for the cycle after each
+       take.
+     - Murphi reader pipeline model
+   * - M2
+     - A descriptor ages out in the cycle after its half fills, while the
+       half is still offered to the reader. The writer reclaims the half in
+       the same cycle that the reader starts on it.
+     - high
+     - The writer reclaims a full half only when it is not pending, not
+       offered to the reader and not being read.
+     - Murphi reader pipeline model
+   * - M3
+     - A half reaches its age limit in the cycle in which it is offered to the
+       reader, is freed, and is read while the writer may claim it.
+     - high
+     - Expiry also waits while the half is offered to the reader.
+     - Murphi reader pipeline model, in the variant in which halves age in
+       any cycle
+   * - M4
+     - A malformed descriptor's credit and a retirement fall in one cycle, and
+       ``cp_credit`` carries one credit a cycle, so one credit is lost for
+       good.
+     - medium
+     - The discard's credit goes first and the retirement waits a cycle.
+       Malformed descriptors sent back to back hold retirements off, which
+       the interface states.
+     - Murphi message model (credits conserved); bench run ``test=random1``
+       sends malformed descriptors among valid ones and checks the credits
