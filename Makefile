@@ -11,9 +11,12 @@ export TMPDIR := /tmp
 include flow/upp_part/part.mk
 include flow/upp_top/top.mk
 
-.PHONY: all check check-model check-cases bench-part bench-top early model signoff clean
+.PHONY: all handoff check check-model check-cases bench-part bench-top early model signoff clean
 
 all: handoff
+
+# hand-off views of every level
+handoff: part-views
 
 # checks that CI runs on every landing
 check: check-model check-cases bench-part bench-top part-place floorplan-check scan-clock-check early
