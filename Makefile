@@ -19,7 +19,7 @@ all: handoff
 handoff: part-views
 
 # checks that CI runs on every landing
-check: check-model check-cases bench-part bench-top part-place floorplan-check scan-clock-check early
+check: check-model check-cases xcheck bench-part bench-top part-place floorplan-check scan-clock-check early
 
 check-model:
 	$(PYTHON) -m pytest -q model
@@ -78,3 +78,8 @@ scan-clock-check: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
 	  CHECK_CLOCK=scan_clk timeout 900 openroad -no_init -exit flow/common/check_scan_clocks.tcl \
 	  > $(UPP_PART_WORK)/check_scan_clocks.log 2>&1; status=$$?; \
 	  grep '^check_scan_clocks:' $(UPP_PART_WORK)/check_scan_clocks.log; exit $$status
+
+# Four-state simulation: no control output of the top is unknown after reset
+.PHONY: xcheck
+xcheck:
+	bash tests/fourstate/run.sh $(BUILD)/fourstate

@@ -16,6 +16,11 @@ fail. The bad inputs were made in scratch copies and are not committed.
        partition
      - ``BENCH FAIL cycle 6888 test burst: dense rate 3974 below 3990 per 1000
        cycles``
+   * - four-state simulation (``tests/fourstate/run.sh``)
+     - the reset of the merge's holding registers removed in a copy of the
+       RTL
+     - ``XCHECK FAIL: 200 cycles with an unknown control output`` (``eg_valid``
+       unknown)
    * - scan clocks in shift mode (``flow/common/check_scan_clocks.tcl``)
      - the shift SDC with ``set_case_analysis 1`` on the ``scan_en`` port in
        place of the scan flops' SE pins, on the placed partition
