@@ -1,7 +1,7 @@
 Butterbur-UPP top floorplan
 ===========================
 
-The top (``upp_top``) is a 1,060 x 280 um die holding the eight hardened
+The top (``upp_top``) is a 1,149.552 x 305.100 um die holding the eight hardened
 partitions in two rows of four, with all of the top's own logic in a
 horizontal spine between the rows. Column ``c`` holds carrier ``c``:
 ``u_part(2c)`` stands above the spine in its own orientation (R0) and
@@ -10,39 +10,41 @@ of both rows face the spine. Every signal pin of the top is on the south
 edge, under the partition pins that it feeds, and the wide buses run
 straight north on M7 over the lower partition into the spine.
 
-The figures below come from the last flow run of the top through detailed
-placement (synthesis of the top's RTL, floorplan, power grid, placement and
-the placement checks, 6 minutes on 8 threads), made with a stand-in abstract
-of the partition: 252 x 126 um, its ports on the south edge in the
-partition's pin order, power pins as M6 straps, and a Liberty view whose arcs are the partition boundary budget (500 ps setup at
-inputs, 500 ps clock to output). They are estimates until the partition's own
-abstract replaces the stand-in. Areas and cell counts are the top's own
-logic, without the partitions.
+The figures below come from the flow runs recorded in the run records of
+the top (``upp_top_place_1`` and ``upp_top_route_1``). They were made with
+a stand-in of the partition at its real size. Its abstract was written from
+the partition's placed database, so its 402 signal pins and its M6 supply
+straps are the partition's own. Its Liberty views carry the partition
+boundary budget (500 ps at SS) with an assumed internal insertion delay of
+300 ps. The figures are estimates until the partition's final views replace
+the stand-in. Areas and cell counts are the top's own logic, without the
+partitions.
 
 Outline
 -------
 
-The partition is a 2:1 block of about 252 x 126 um, sized in its own
-floorplan, and every gap between partitions, and between a partition and the
-die edge, is a channel of at most 12 um.
+The partition is 274.32 x 137.16 um, sized in its own floorplan for 53%
+utilization on the final layout. Every gap between partitions, and between a
+partition and the die edge, is a channel of at most 12 um, and the die is
+derived from the partition's abstract. The flow's configuration reads the
+abstract's size and computes the die and core before the floorplan starts,
+and the floorplan scripts compute the same geometry again from the database
+and stop if the die does not match it.
 
-Across, four columns of 252 um and three 12 um gaps take 1,044 um. The column
-pitch is snapped down to a multiple of 0.432 um, the common multiple of the
-site width (0.054 um) and the M5 pitch (0.048 um), so that every partition
-pin stays on a top routing track and every partition starts on a site. That
-gives a column pitch of 263.952 um and gaps of 11.952 um. The die is 1,060 um
-wide, which leaves 7.776 um at the west edge and 8.368 um at the east edge.
+Across, the column pitch is the partition width plus the 12 um channel,
+snapped down to a multiple of 0.432 um. That is the common multiple of the
+site width (0.054 um) and the M5 pitch (0.048 um), so every partition pin
+stays on a top routing track and every partition starts on a site. The
+partition width is itself 635 such steps, so the pitch is 285.984 um and the
+column gaps are 11.664 um. A side margin of 8.640 um on each edge makes the
+die 2 x 8.640 + 3 x 285.984 + 274.32 = 1,149.552 um wide.
 
-Up, two rows of 126 um and the spine are snapped to the 0.27 um row height:
-the row pitch is 137.97 um, so the spine is 11.97 um. The remaining 16 um of
-the 280 um die splits into a south margin of 7.83 um and a north margin of
-8.20 um. The south margin carries one port buffer for every port, next to
-its pin.
-
-The script that places the partitions derives all of these from the die and
-the partition abstract, and the flow stops when any channel comes out wider
-than 12 um. A check after detailed placement measures them again on the
-placed database.
+Up, the row pitch is the partition height plus 12 um, snapped down to the
+0.27 um row height: 149.04 um, which leaves a spine of 11.88 um. The south
+and north margins are 9.45 um (35 rows) each, so the die is
+9.45 + 149.04 + 137.16 + 9.45 = 305.10 um high. The south margin carries
+one port buffer for every port, next to its pin, and the side and north
+margins hold rows and taps only.
 
 .. list-table:: Channels as placed
    :header-rows: 1
@@ -52,27 +54,28 @@ placed database.
      - width (um)
    * - spine
      - ``u_part(2c+1)`` and ``u_part(2c)``, each column
-     - 11.970
+     - 11.880
    * - column gap
      - neighbouring columns, both rows
-     - 11.952
-   * - west margin
-     - die edge and column 0
-     - 7.776
-   * - east margin
-     - column 3 and die edge
-     - 8.368
+     - 11.664
+   * - west and east margins
+     - die edge and columns 0 and 3
+     - 8.640
    * - south margin
      - die edge and the lower row
-     - 7.830
+     - 9.450
    * - north margin
      - the upper row and die edge
-     - 8.200
+     - 9.450
+
+The flow stops when any channel comes out wider than 12 um, both when it
+derives the outline and after detailed placement, where a check measures the
+channels again on the placed database.
 
 Rows stop 1.08 um (four rows) short of every partition edge, so the spine
 has 36 rows of cells, 9.72 um in all. Every row, including the short ones in
-the gaps and margins, carries taps: the run inserted 1,911 taps and 2,070
-endcaps, and no row of the 4,835 was left without one.
+the gaps and margins, carries taps: the run inserted 2,346 taps and 2,256
+endcaps, and no row of the 5,256 was left without one.
 
 Spine
 -----
@@ -81,7 +84,8 @@ The spine holds every cell of the top. It is split into five placement
 regions: one per column, which meet at the middle of each column gap, and one
 at the centre for the ``cp`` decoder. Cells are found by instance name. The
 bf skid register of partition ``p`` (``u_bf_skid<p>``) and its reset stage
-go to column ``p / 2``, and each carrier's merge (``u_eg_merge<c>``), its
+go to column ``p / 2``, and so do the decoder's registers that face
+partition ``p`` (its valid, its ready and its credit return). Each carrier's merge (``u_eg_merge<c>``), its
 column reset stage and its column of the ``cp`` decoder
 (``u_cp_steer/g_column[c]``) go to column ``c``. The rest of the decoder and
 the pin reset stage stay at the centre. Synthesis keeps the register names
@@ -99,30 +103,30 @@ cells need at 50%.
      - area (um2)
      - use of its rows
    * - column 0
-     - 0 to 265.8
-     - 4,187
-     - 761
-     - 29%
+     - 0 to 288.8
+     - 4,206
+     - 765
+     - 27%
    * - column 1
-     - 265.8 to 519.3
-     - 4,187
-     - 761
-     - 31%
+     - 288.8 to 565.4
+     - 4,208
+     - 765
+     - 28%
    * - centre
-     - 519.3 to 540.7
-     - 616
-     - 105
+     - 565.4 to 584.1
+     - 535
+     - 91
      - 50%
    * - column 2
-     - 540.7 to 793.7
-     - 4,187
-     - 761
-     - 31%
+     - 584.1 to 860.8
+     - 4,207
+     - 765
+     - 28%
    * - column 3
-     - 793.7 to 1,060
-     - 4,285
-     - 766
-     - 29%
+     - 860.8 to 1,149.6
+     - 4,306
+     - 770
+     - 27%
 
 A sixth region along the south margin holds the port buffers, which the flow
 inserts itself ahead of global placement for that reason. The regions guide
@@ -150,9 +154,10 @@ with ``clk`` in the middle.
 
 Pins are at least 0.192 um (three M7 tracks) apart and keep one track clear
 of each M7 power strap, so they are pushed east of their target where they
-crowd, and back west at the east end of the die. At four tracks, pins
-drifted 9.5 um on average and 42 um at most from the partition pin they
-feed. At three tracks the drift is 0.9 um on average and 7.1 um at most.
+crowd, and back west at the east end of the die. With the earlier 252 um
+stand-in, pins drifted 9.5 um on average and 42 um at most from the partition
+pin they feed at four tracks, and 0.9 um on average and 7.1 um at most at
+three. The drift has not been measured again at the real partition size.
 
 Power grid
 ----------
@@ -168,7 +173,7 @@ Power grid
      - every row of the channels
    * - M7
      - 0.544 um straps, VDD and VSS 1.0 um apart
-     - a pair every 10.998 um (24 per column pitch), one pair centred in each
+     - a pair every 11.916 um (24 per column pitch), one pair centred in each
        column gap and side margin; joined to the rails by via stacks and to
        the partitions' M6 pins where they cross
    * - M8
@@ -183,21 +188,46 @@ The V6 cuts between M6 and M7 and in the M2 to M7 stacks use a pitch of
 generator's default cut spacing breaks the kit's rules on those layers.
 Signals do not use M8 or M9.
 
+Routing
+-------
+
+Signals route on M2 to M7, with M1 inside the cells, and M8 and M9 carry power
+only. Over a partition only M7 is free, so every bus between the south pins and
+the spine (``bf``, ``eg`` and the partitions' chains, about 620 nets a column)
+crosses the lower row on M7, and every horizontal run is made in the spine or
+in the south margin.
+
+The global router blocks the layer above a hardened block's top obstruction as
+well as the block's own layers, so it found no M7 over the partitions. Every
+such bus then had zero capacity over the lower row and the router did not
+converge (447,894 overflow, almost all on M3 over the partitions, with 1.3% of
+M7 used). While the router builds its grid the flow therefore reads the
+partition as a plain cell, which is blocked on its obstruction layers alone,
+and makes it a block again for everything after it. Its capacity is then reduced
+by layer: 0.5 on M2 and 0.4 on M3, which carry the rails and the pin access in
+the spine, 0.3 on M4, 0.25 on M5, 0.2 on M6 and 0.15 on M7. With these the
+placed top routed globally without overflow in 10 s. The placer's own congestion
+estimate spreads each net over its bounding box and so puts horizontal demand
+over the partitions, where no horizontal layer is free. It read 42% of its tiles
+overflowed whatever it did, so routability-driven placement is off and
+congestion is judged at global routing.
+
 Bumps
 -----
 
-The bump array has a 50 um pitch and is centred on the die: 21 columns from
-x = 30 um to 1,030 um and 5 rows from y = 40 um to 240 um, 105 bumps. VDD and
-VSS alternate in both directions (VDD where the column and row indices add up
-to an even number), so the array holds 53 VDD and 52 VSS bumps and a bump's
-nearest neighbours of the same net are 70.7 um away on the diagonals.
+The bump array has a 50 um pitch and is centred on the die: 22 columns from
+x = 49.776 um to 1,099.776 um and 6 rows from y = 27.55 um to 277.55 um, 132
+bumps. VDD and VSS alternate in both directions (VDD where the column and row
+indices add up to an even number), so the array holds 66 VDD and 66 VSS bumps
+and a bump's nearest neighbours of the same net are 70.7 um away on the
+diagonals.
 
 A bump is taken as a 16 um square. Because the M9 straps alternate every
 5 um and sit 2.5 um either side of each bump column, two straps of each net
 pass under every bump, whichever its net. Each bump is fed on its own net's
 straps under its footprint, at points 4 um apart along each strap, which
-gives 424 VDD and 416 VSS feed points. These are sign-off's power sources,
-and the same strap pieces are the top's VDD and VSS pins (210 pins on M9).
+gives 528 VDD and 528 VSS feed points. These are sign-off's power sources,
+and the same strap pieces are the top's VDD and VSS pins (264 pins on M9).
 The list is generated from the bump pitch, the die and the M9 straps of the
 floorplan database, and the generator stops if any bump has no strap of its
 net under it.

@@ -13,7 +13,7 @@ set growth_high 0.24
 set aspect 2.0
 set channel_low 14.0
 set channel_high 18.0
-set chain_count 8
+set chain_count 12
 set chain_max 800
 set chain_balance 0.10
 set gated_min 0.90

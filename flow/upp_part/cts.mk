@@ -18,5 +18,6 @@ export POST_CTS_TCL       = $(PART_FLOW)/post_cts.tcl
 export PART_TIMING_SDC    = $(PART_ROOT)/constraints/upp_part_flow.sdc
 export PORT_SKEW_PS       = 25
 export SRAM_CLOCK_LEAD_PS = 25
+export SRAM_PAIR_UM       = 40
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10

@@ -187,14 +187,19 @@ foreach pin $port_clocks {
 }
 utl::info FLW 9514 "[expr {[llength $port_clocks] - $outside}] of [llength $port_clocks] port registers within $::env(PORT_SKEW_PS) ps of the mean arrival."
 
-# Register tree: the clock nets that the clock port reaches through buffers
-# alone, and of those the leaf nets that clock registers
+# The timing pin of a database pin
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Register tree: the nets that reach registers from the clock port through
+# buffers alone, with the arrival at each net's driver
 set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
 set register_iterms {}
 foreach pin $register_clocks { dict set register_iterms [sta::sta_to_db_pin $pin] 1 }
 set queue [list [[$block findBTerm [get_full_name $clock_port]] getNet]]
-set leaves {}
 set parents {}
+set leaves {}
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set registers 0
@@ -206,7 +211,7 @@ while {[llength $queue]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
-          dict set parents [$output getNet] $net
+          dict set parents [$output getNet] [list $net $output]
         }
       }
     } elseif {[dict exists $register_iterms $iterm]} {
@@ -215,89 +220,80 @@ while {[llength $queue]} {
   }
   if {$registers > 0} { lappend leaves $net }
 }
+set taps {}
+foreach net $leaves {
+  while {[dict exists $parents $net] && ![dict exists $taps $net]} {
+    lassign [dict get $parents $net] parent driver
+    dict set taps $net [get_property [sta_pin $driver] arrival_max_rise]
+    set net $parent
+  }
+}
 
-# SRAM clocks
-# Each SRAM gets a clock buffer beside its clock pin, at the top of its channel.
-# It is fed from the net ahead of the nearest leaf of the register tree, so its
-# own stage stands in for the leaf buffer.
-set index 0
-set sram_buffers {}
+# SRAM clock branch
+# The SRAMs get a branch of their own, built by the tree builder from one root
+# buffer, so that they are balanced with each other. The branch then taps the
+# register tree at the net whose arrival puts the SRAMs SRAM_CLOCK_LEAD_PS ahead
+# of the mean register arrival: they need fewer hold cells at their inputs, and
+# their read data keeps about 200 ps of hold to spare.
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+set root [odb::dbInst_create $block $buffer_master sram_clock_root]
+set x 0
+set y 0
 foreach entry $::sram_clock_pins {
   set iterm [lindex $entry 0]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach net $leaves {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} { continue }
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  set source [expr {[dict exists $parents $best] ? [dict get $parents $best] : $best}]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation $x [expr {$y - 2 * $dbu}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  dict set sram_buffers $iterm $buffer
-  utl::info FLW 9515 [format "%s/%s through %s from %s, %.1f um from the nearest leaf buffer." \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$source getName] \
-    [expr {double($best_distance) / $dbu}]]
-  incr index
+  $iterm connect $sram_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  incr x $pin_x
+  incr y $pin_y
 }
-
-# SRAM clocks to just ahead of the mean arrival
-# An SRAM clocked SRAM_CLOCK_LEAD_PS ahead of the registers needs fewer hold
-# cells at its inputs, and its read data keeps about 200 ps of hold to spare. A
-# buffer whose SRAM arrives later than that moves up the tree, one level a round.
-proc sram_arrival {iterm} {
-  set pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
-  return [get_property $pin arrival_max_rise]
-}
+set x [expr {$x / [llength $::sram_clock_pins]}]
+set y [expr {$y / [llength $::sram_clock_pins]}]
+$root setLocation $x [expr {$y - 10 * $dbu}]
+$root setPlacementStatus PLACED
+[$root findITerm Y] connect $sram_net
+set first [lindex [lsort -real -stride 2 -index 1 $taps] 0]
+[$root findITerm A] connect $first
+clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(CTS_CLOCK_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size 2 -sink_clustering_max_diameter $::env(SRAM_PAIR_UM)
 estimate_parasitics -placement
-set target [expr {$mean - $::env(SRAM_CLOCK_LEAD_PS)}]
-for {set round 1} {$round <= 4} {incr round} {
-  set undo {}
+
+proc sram_arrivals {} {
+  set times {}
   foreach entry $::sram_clock_pins {
-    set iterm [lindex $entry 0]
-    set before [expr {[sram_arrival $iterm] - $target}]
-    if {$before <= $::env(PORT_SKEW_PS)} { continue }
-    set input [[dict get $sram_buffers $iterm] findITerm A]
-    set source [$input getNet]
-    if {![dict exists $parents $source]} { continue }
-    lappend undo [list $iterm $input $source $before]
-    $input disconnect
-    $input connect [dict get $parents $source]
+    set pin [sta_pin [lindex $entry 0]]
+    lappend times [get_property $pin arrival_max_rise]
   }
-  if {![llength $undo]} { break }
-  estimate_parasitics -placement
-  set restored 0
-  foreach entry $undo {
-    lassign $entry iterm input source before
-    if {abs([sram_arrival $iterm] - $target) > abs($before)} {
-      $input disconnect
-      $input connect $source
-      incr restored
+  return $times
+}
+set target [expr {$mean - $::env(SRAM_CLOCK_LEAD_PS)}]
+for {set round 1} {$round <= 3} {incr round} {
+  set times [sram_arrivals]
+  set sram_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set tap [[$root findITerm A] getNet]
+  set branch [expr {$sram_mean - [dict get $taps $tap]}]
+  set best $tap
+  set best_error [expr {abs($sram_mean - $target)}]
+  dict for {net arrival} $taps {
+    set error [expr {abs($arrival + $branch - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
     }
   }
-  utl::info FLW 9519 "SRAM round $round: [llength $undo] clock buffers moved up, $restored taken back."
-  if {$restored} { estimate_parasitics -placement }
-  if {$restored == [llength $undo]} { break }
+  utl::info FLW 9515 [format "SRAM round %d: SRAMs at %.1f to %.1f ps, mean %.1f, target %.1f, branch %.1f ps from %s; next tap %s." \
+    $round [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sram_mean $target $branch \
+    [$tap getName] [$best getName]]
+  if {$best eq $tap} { break }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $best
+  estimate_parasitics -placement
 }
 foreach entry $::sram_clock_pins {
-  set iterm [lindex $entry 0]
-  set pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"]
-  utl::info FLW 9516 [format "%s/%s arrives %.1f ps after the clock edge, %.1f ps from the mean, slew %.1f ps." \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [get_property $pin arrival_max_rise] \
-    [expr {[get_property $pin arrival_max_rise] - $mean}] [get_property $pin slew_max_rise]]
+  set pin [sta_pin [lindex $entry 0]]
+  utl::info FLW 9516 [format "%s arrives %.1f ps after the clock edge, %.1f ps from the mean, slew %.1f ps." \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean}] \
+    [get_property $pin slew_max_rise]]
 }
 
 # Constraints against the built tree

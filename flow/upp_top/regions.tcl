@@ -45,6 +45,38 @@ proc top_assign {insts} {
       dict set key $inst $where
     }
   }
+  # The logic ahead of the decoder's partition valids stays at the centre with the
+  # credit counters that it shares, so each valid crosses the spine once, from its gates
+  # to its register in the column. Left to the votes, the gates were spread between the
+  # centre and the columns and the path crossed the spine four times (-962 ps).
+  set front {}
+  foreach inst $insts {
+    if {[regexp {^u_cp_steer[/.]part_valid} [$inst getName]]} {
+      lappend front $inst
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {[$other isOutputSignal] && ![[$driver getMaster] isSequential]
+              && [lsearch -exact $open $driver] >= 0} {
+            dict set key $driver center
+            set open [lsearch -all -inline -not -exact $open $driver]
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set front $next
+  }
+
   foreach direction {loads any} {
     for {set round 0} {$round < 12 && [llength $open]} {incr round} {
       set still {}
