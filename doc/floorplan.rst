@@ -10,8 +10,10 @@ of both rows face the spine. Every signal pin of the top is on the south
 edge, under the partition pins that it feeds, and the wide buses run
 straight north on M7 over the lower partition into the spine.
 
-The figures below come from the flow runs recorded in the run records of
-the top (``upp_top_place_1`` and ``upp_top_route_1``). They were made with
+The figures below come from the top's run records "Top, placement at the real
+partition size, and the cause of the congestion", "Top, clock tree and the
+partitions' insertion delay" and "Top, routed with the stand-in partition".
+They were made with
 a stand-in of the partition at its real size. Its abstract was written from
 the partition's placed database, so its 402 signal pins and its M6 supply
 straps are the partition's own. Its Liberty views carry the partition
@@ -85,7 +87,9 @@ regions: one per column, which meet at the middle of each column gap, and one
 at the centre for the ``cp`` decoder. Cells are found by instance name. The
 bf skid register of partition ``p`` (``u_bf_skid<p>``) and its reset stage
 go to column ``p / 2``, and so do the decoder's registers that face
-partition ``p`` (its valid, its ready and its credit return). Each carrier's merge (``u_eg_merge<c>``), its
+partition ``p`` (its valid, its ready and its credit return). The logic ahead of
+those valids stays at the centre with the credit counters, so that each valid
+crosses the spine once, from its gates to its register. Each carrier's merge (``u_eg_merge<c>``), its
 column reset stage and its column of the ``cp`` decoder
 (``u_cp_steer/g_column[c]``) go to column ``c``. The rest of the decoder and
 the pin reset stage stay at the centre. Synthesis keeps the register names
@@ -104,28 +108,28 @@ cells need at 50%.
      - use of its rows
    * - column 0
      - 0 to 288.8
-     - 4,206
-     - 765
+     - 4,197
+     - 764
      - 27%
    * - column 1
-     - 288.8 to 565.4
-     - 4,208
-     - 765
+     - 288.8 to 564.9
+     - 4,197
+     - 764
      - 28%
    * - centre
-     - 565.4 to 584.1
-     - 535
-     - 91
+     - 564.9 to 584.6
+     - 585
+     - 96
      - 50%
    * - column 2
-     - 584.1 to 860.8
-     - 4,207
-     - 765
+     - 584.6 to 860.8
+     - 4,197
+     - 764
      - 28%
    * - column 3
      - 860.8 to 1,149.6
-     - 4,306
-     - 770
+     - 4,286
+     - 768
      - 27%
 
 A sixth region along the south margin holds the port buffers, which the flow
@@ -133,7 +137,16 @@ inserts itself ahead of global placement for that reason. The regions guide
 global placement only. The legalizer failed on them (DPL-0017 on a cell
 inside its region at 30% use, with or without the region type changed), so
 they are removed before detailed placement. Legalization then moved cells by
-0.25 um on average and 63 um at most, and the wire length changed by 1%.
+0.2 um on average and 69.4 um at most, and the wire length changed by 1%.
+
+``scan_en`` reaches 6,221 pins along the whole spine: every scan flop's enable,
+the clock gates' test enables and the partitions' ``scan_en``. The resizer
+alone strung them on one chain of 41 load buffers, 4.2 ns long. The flow
+therefore builds a tree by location once the chains are stitched: leaves of at
+most 24 pins in order of x under a BUFx4f, then groups of at most 8 under a
+BUFx8, which gives 260 leaves, 33 and 5 branches, and the port buffer drives
+the five. The flow's SDC bounds it at 2.5 ns from the clock edge, the input
+delay included, which is 0.5 ns inside what sign-off's shift mode allows.
 
 Pins
 ----
@@ -211,6 +224,27 @@ estimate spreads each net over its bounding box and so puts horizontal demand
 over the partitions, where no horizontal layer is free. It read 42% of its tiles
 overflowed whatever it did, so routability-driven placement is off and
 congestion is judged at global routing.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre, and the tree is built over the spine's
+registers and the 33 clock gates, with M5 standing for the tree's wires. A
+partition's own registers are clocked its insertion delay after its clock pin,
+so the pin must be reached that much earlier than the spine registers. The
+tree builder can do that from the ``max_clock_tree_path`` of the pin in the
+Liberty view, but it then balanced the clock gates to the partitions' early
+arrival as well, and the gated registers came 210 ps ahead of the ungated ones.
+The partitions therefore leave the clock net while the tree is built. Each then
+joins the net of the tree buffer whose arrival is nearest the spine registers'
+mean less the insertion delay from the partition's slow view, counting 1 ps for
+each um between that buffer and the pin.
+
+With the stand-in's 300 ps the spine registers' mean arrival at SS was 781 ps
+and the partition pins were reached at 504 to 571 ps, which puts the partitions'
+registers 23 to 90 ps after the spine mean. The SDC is read again after the
+tree, so that the port delays count from the mean arrival, and timing is
+repaired then at SS and FF together.
 
 Bumps
 -----

@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell [lindex [get_lib_cells */$::env(CTS_CLOCK_BUFFER)] 0]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)]
+set_propagated_clock [all_clocks]
 
 # Registers on port paths: the ends of paths from the inputs and the starts of
 # paths to the outputs. scan_en reaches every flop and is left out, and so are
@@ -177,16 +178,6 @@ for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
   }
 }
-set outside 0
-foreach pin $port_clocks {
-  if {abs([get_property $pin arrival_max_rise] - $mean) > $::env(PORT_SKEW_PS)} {
-    incr outside
-    utl::warn FLW 9513 [format "%s stays %.1f ps from the mean arrival." [get_full_name $pin] \
-      [expr {[get_property $pin arrival_max_rise] - $mean}]]
-  }
-}
-utl::info FLW 9514 "[expr {[llength $port_clocks] - $outside}] of [llength $port_clocks] port registers within $::env(PORT_SKEW_PS) ps of the mean arrival."
-
 # The timing pin of a database pin
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -230,32 +221,64 @@ foreach net $leaves {
 }
 
 # SRAM clock branch
-# The SRAMs get a branch of their own, built by the tree builder from one root
-# buffer, so that they are balanced with each other. The branch then taps the
-# register tree at the net whose arrival puts the SRAMs SRAM_CLOCK_LEAD_PS ahead
-# of the mean register arrival: they need fewer hold cells at their inputs, and
-# their read data keeps about 200 ps of hold to spare.
-set sram_net [odb::dbNet_create $block sram_clock]
-$sram_net setSigType CLOCK
-set root [odb::dbInst_create $block $buffer_master sram_clock_root]
-set x 0
-set y 0
+# The SRAMs stand in one row with their clock pins in pairs across each channel,
+# so their branch is a binary tree built by hand over the pins in x order, each
+# buffer at the middle of the two it drives, just below the pins. A last buffer
+# next to the tapped net's driver keeps the branch's long wire off that net. The
+# branch taps the register tree at the net whose arrival puts the SRAMs
+# SRAM_CLOCK_LEAD_PS ahead of the mean register arrival: they need fewer hold
+# cells at their inputs, and their read data keeps about 200 ps of hold to spare.
+set nodes {}
 foreach entry $::sram_clock_pins {
   set iterm [lindex $entry 0]
-  $iterm connect $sram_net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  incr x $pin_x
-  incr y $pin_y
+  lassign [$iterm getAvgXY] found x y
+  lappend nodes [list $x $y $iterm]
 }
-set x [expr {$x / [llength $::sram_clock_pins]}]
-set y [expr {$y / [llength $::sram_clock_pins]}]
-$root setLocation $x [expr {$y - 10 * $dbu}]
-$root setPlacementStatus PLACED
-[$root findITerm Y] connect $sram_net
-set first [lindex [lsort -real -stride 2 -index 1 $taps] 0]
-[$root findITerm A] connect $first
-clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(CTS_CLOCK_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size 2 -sink_clustering_max_diameter $::env(SRAM_PAIR_UM)
+set nodes [lsort -integer -index 0 $nodes]
+set level 0
+while {[llength $nodes] > 1} {
+  set next {}
+  set index 0
+  foreach {left right} $nodes {
+    lassign $left left_x left_y left_pin
+    lassign $right right_x right_y right_pin
+    set x [expr {($left_x + $right_x) / 2}]
+    set y [expr {min($left_y, $right_y) - 2 * $dbu}]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_${level}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_${level}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $left_pin connect $net
+    $right_pin connect $net
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  set nodes $next
+  incr level
+}
+set tap_buffer [odb::dbInst_create $block $buffer_master sram_clock_tap]
+$tap_buffer setPlacementStatus PLACED
+set net [odb::dbNet_create $block sram_clock_trunk]
+$net setSigType CLOCK
+[$tap_buffer findITerm Y] connect $net
+[lindex $nodes 0 2] connect $net
+set root_input [$tap_buffer findITerm A]
+
+# The tap buffer follows its tap, beside the tapped net's driver.
+proc sram_tap {buffer net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+    }
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $net
+}
+sram_tap $tap_buffer [lindex [lsort -real -stride 2 -index 1 $taps] 0]
 estimate_parasitics -placement
 
 proc sram_arrivals {} {
@@ -270,7 +293,7 @@ set target [expr {$mean - $::env(SRAM_CLOCK_LEAD_PS)}]
 for {set round 1} {$round <= 3} {incr round} {
   set times [sram_arrivals]
   set sram_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set tap [[$root findITerm A] getNet]
+  set tap [$root_input getNet]
   set branch [expr {$sram_mean - [dict get $taps $tap]}]
   set best $tap
   set best_error [expr {abs($sram_mean - $target)}]
@@ -285,8 +308,7 @@ for {set round 1} {$round <= 3} {incr round} {
     $round [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sram_mean $target $branch \
     [$tap getName] [$best getName]]
   if {$best eq $tap} { break }
-  [$root findITerm A] disconnect
-  [$root findITerm A] connect $best
+  sram_tap $tap_buffer $best
   estimate_parasitics -placement
 }
 foreach entry $::sram_clock_pins {
@@ -295,6 +317,25 @@ foreach entry $::sram_clock_pins {
     [get_full_name $pin] [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean}] \
     [get_property $pin slew_max_rise]]
 }
+
+# Port registers and SRAMs against the mean arrival, late at the slow corner and
+# early at the fast one
+set means {}
+foreach property {arrival_max_rise arrival_min_rise} {
+  set total 0.0
+  foreach pin $register_clocks { set total [expr {$total + [get_property $pin $property]}] }
+  dict set means $property [expr {$total / [llength $register_clocks]}]
+}
+set outside 0
+foreach pin $port_clocks {
+  set offsets [lmap {property mean} $means { expr {[get_property $pin $property] - $mean} }]
+  if {abs([lindex $offsets 0]) > $::env(PORT_SKEW_PS) || abs([lindex $offsets 1]) > $::env(PORT_SKEW_PS)} {
+    incr outside
+    utl::warn FLW 9513 [format "%s stays %.1f ps (slow) and %.1f ps (fast) from the mean arrival." \
+      [get_full_name $pin] {*}$offsets]
+  }
+}
+utl::info FLW 9514 "[expr {[llength $port_clocks] - $outside}] of [llength $port_clocks] port registers within $::env(PORT_SKEW_PS) ps of the mean arrival at both corners."
 
 # Constraints against the built tree
 set ::clock_tree_built 1

@@ -117,7 +117,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_TIMING_SDC = $(TOP_ROOT)/constraints/upp_top_flow.sdc
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Sign-off's hold bar at the top is 0. The margin for flat timing across both levels is
+# kept inside the partition.
+export HOLD_SLACK_MARGIN = 0
 
 # Routing
 # Global routing stops on any overflow, so detailed routing never starts from a
