@@ -219,7 +219,8 @@ partition as a plain cell, which is blocked on its obstruction layers alone,
 and makes it a block again for everything after it. Its capacity is then reduced
 by layer: 0.5 on M2 and 0.4 on M3, which carry the rails and the pin access in
 the spine, 0.3 on M4, 0.25 on M5, 0.2 on M6 and 0.15 on M7. With these the
-placed top routed globally without overflow in 10 s. The placer's own congestion
+placed top routed globally without overflow in 10 s, and the top with its clock
+tree and hold buffers in 1:45, again with none. The placer's own congestion
 estimate spreads each net over its bounding box and so puts horizontal demand
 over the partitions, where no horizontal layer is free. It read 42% of its tiles
 overflowed whatever it did, so routability-driven placement is off and

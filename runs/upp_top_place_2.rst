@@ -108,12 +108,18 @@ the centre.
      - not used (routability mode off)
    * - ``scan_en`` worst slack against its 2.5 ns bound
      - -1,824 ps
-     - see the routed run
+     - +863 ps after the clock tree (hold +78 ps at FF)
    * - worst into a partition pin
-     - -136 ps
-     - see the routed run
+     - -136 ps (``cp_valid``)
+     - -121 ps at global routing, on ``scan_in`` pins only (the stand-in's arc)
+
+The ``scan_en`` path after the tree, from the clock tree run::
+
+    input1354/Y (BUFx8_ASAP7_75t_R), four BUFx16f wire buffers, scan_en_tree_2_0 (BUFx8),
+    scan_en_tree_1_0 (BUFx8), scan_en_tree_0_1 (BUFx4f, 24 loads)
+    _14571_/SE (ICGx1_ASAP7_75t_R)   2051 arrival   2914 required   863 slack (MET)
 
 Not checked here: the pin density at the partition pins was not measured on its
 own, because global routing found no overflow there once M7 was usable; the
-overflow figures for the fixes come from routes of this run's placement, not of
-a new one.
+overflow figures for the fixes come from routes of this run's placement, and the
+routed run repeats them on its own.

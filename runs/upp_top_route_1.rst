@@ -1,6 +1,10 @@
 Top, routed with the stand-in partition
 =======================================
 
+This record was written while detailed routing was still running. Its figures
+end at the router's first two iterations, and the final stage and sign-off had
+not run yet.
+
 ``make top-place`` then ``make top-final`` on 8 threads, with the stand-in
 partition of the real size (abstract from the partition's placed database,
 Liberty views at the boundary budget with a 300 ps insertion delay at SS, no
@@ -25,7 +29,7 @@ Stage times
    * - floorplan, taps, power grid, regions
      - 1:00
    * - global placement, chains, ``scan_en`` tree
-     - 0:60
+     - 1:00
    * - resizing
      - 0:53
    * - detailed placement and the channel gate
@@ -35,9 +39,9 @@ Stage times
    * - global routing and its reports
      - 5:11 (1:45 in the router)
    * - detailed routing
-     - ROUTE_TIME
+     - 26:03 for iteration 0, over 16 minutes for 40% of iteration 1
    * - final stage and GDS
-     - FINAL_TIME
+     - not reached
 
 Global routing
 --------------
@@ -88,17 +92,11 @@ design area less the eight partitions (8 x 37,626 um2).
      - -40 ps
      - 0 overflow
      - 5,035 um2
-   * - detailed routing
-     - ROUTE_SETUP
-     - ROUTE_TNS
-     - ROUTE_HOLD
-     - ROUTE_DRC
-     - 
-   * - final
-     - FINAL_SETUP
-     - FINAL_TNS
-     - FINAL_HOLD
-     - 
+   * - detailed routing, iteration 0
+     - not read
+     - not read
+     - not read
+     - 7,151 violations
      - 
 
 The setup misses at global routing are of three kinds: the decoder's column
@@ -109,8 +107,37 @@ setup arc does not count from the partition's internal clock as its other arcs
 do. Hold at global routing is -40 ps on scan-in pins, since timing was not
 repaired again after the tree.
 
+Detailed routing
+----------------
+
+Iteration 0 took 26 minutes on 8 threads (3 h 12 min of CPU), with the
+partition's own back end routing on the other 8 threads of the machine::
+
+    [INFO DRT-0199]   Number of violations = 7151.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    155      0    105      0     41      0      7      0
+    EOL                  0    112      0     43      0     44      0     26      0      4      0      1
+    Metal Spacing        6    152      0    204      0    237      0    120      0    335      0      1
+    Recheck             12   1501      0    858      0    183      0     47      0     23      0      0
+    Short                2    654     22    620      1    169     12     72     13     74      0      0
+    eolKeepOut           0    891      0     74      0    188      0    102      0     37      0      3
+    Total wire length = 653250 um.
+    Total wire length on LAYER M7 = 347585 um.
+    Total number of vias = 284673.
+
+Iteration 1 was at 4,677 violations after 40% of its work. Nearly all of them
+are on M2 to M4 in the spine, where all of the top's cells, 10,155 hold buffers
+among them, stand in 36 rows with the pins of both partition rows on their edges.
+The buses over the partitions on M7 had 4 markers. Halving the hold buffers
+(chains stitched by leaf of the tree) and a lower M2 adjustment are the next
+steps for the router's time.
+
 Not checked
 -----------
 
-The partition has no layout here, so the GDS holds an empty ``upp_part`` cell;
-flat timing across both levels, IR drop and power were not run in the flow.
+The partition has no layout here, so the GDS will hold an empty ``upp_part``
+cell. Timing on the routed database, the final stage, flat timing across both
+levels, IR drop, power and sign-off were not reached in this record. The
+layout picture of the top (``upp_top_layout.png`` beside the records) is the
+placement density of the globally routed database, since the routed one did
+not exist yet.
