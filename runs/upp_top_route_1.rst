@@ -39,7 +39,7 @@ Stage times
    * - global routing and its reports
      - 5:11 (1:45 in the router)
    * - detailed routing
-     - 26:03 for iteration 0, over 16 minutes for 40% of iteration 1
+     - 26:03 for iteration 0, 21:10 for half of iteration 1
    * - final stage and GDS
      - not reached
 
@@ -125,7 +125,7 @@ partition's own back end routing on the other 8 threads of the machine::
     Total wire length on LAYER M7 = 347585 um.
     Total number of vias = 284673.
 
-Iteration 1 was at 4,677 violations after 40% of its work. Nearly all of them
+Iteration 1 was at 4,677 violations after 40% of its work and 3,863 after half. Nearly all of them
 are on M2 to M4 in the spine, where all of the top's cells, 10,155 hold buffers
 among them, stand in 36 rows with the pins of both partition rows on their edges.
 The buses over the partitions on M7 had 4 markers. Halving the hold buffers
