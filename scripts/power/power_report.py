@@ -4,8 +4,8 @@
 The level's bench runs each workload on the netlist of its layout database, and
 the activity of every cell pin between the workload's FIGURE window_start_ns and
 window_end_ns goes into OpenSTA with the level's functional SDC and the SS
-Liberty. The SRAMs are counted as the specification estimates them from their
-chip enables in the same window. The idle and quarter-load ratios are checked
+Liberty of the standard cells. The SRAMs are counted as the specification
+estimates them from their chip enables in the same window. The idle and quarter-load ratios are checked
 against their limits.
 """
 
@@ -13,12 +13,12 @@ import argparse
 import json
 import os
 import re
-import shutil
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "scripts"))
+sys.path.insert(0, os.path.join(ROOT, "flow", "common"))
 import gate_netlist  # noqa: E402
 from gate_netlist import NetlistError  # noqa: E402
 
@@ -33,9 +33,8 @@ SRAM_DISABLED_MW = 0.2
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
 
-# Activity must cover nearly every pin, so that no result rests on defaults.
-MIN_ANNOTATED = 0.95
-SIM_SECONDS = 900
+BUILD_SECONDS = 3600
+SIM_SECONDS = 3600
 STA_SECONDS = 1800
 
 LEVELS = {
@@ -46,141 +45,116 @@ LEVELS = {
 }
 
 
-# Activity file: Verilator traces the nets of the netlist but not the pins of
-# the cells it inlines, and OpenSTA annotates pins. Each cell pin therefore gets
-# its own variable in the header, sharing the code of its net.
+# Activity. Verilator's SAIF counts from the start of a dump and writes the file at
+# the end of the run, so the window is the difference of a run that stops at its
+# end and one that stops at its start, both dumping from time zero. Verilator also
+# traces the nets of the netlist but not the pins of the cells it inlines, while
+# OpenSTA annotates pins, so each cell pin is written with the figures of its net.
 
-class Scope:
-    def __init__(self, name):
-        self.name = name
-        self.lines = []          # var lines of this scope, as read
-        self.children = []
-        self.codes = {}          # one-bit variable name -> code
+SAIF_NET = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) "
+                      r"\(TB (\d+)\) \(TC (\d+)\)\)\s*$")
 
 
-def read_vcd_header(handle):
-    root = Scope("")
-    stack = [root]
-    header = []
-    for line in handle:
-        header.append(line)
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "$scope":
-            child = Scope(words[2])
-            stack[-1].children.append(child)
-            stack.append(child)
-        elif words[0] == "$upscope":
-            stack.pop()
-        elif words[0] == "$var":
-            stack[-1].lines.append(line)
-            if words[2] == "1" and (len(words) == 6 or words[5] == "$end"):
-                stack[-1].codes[words[4]] = words[3]
-        elif words[0] == "$enddefinitions":
-            return root, header
-    raise NetlistError("activity file ends inside its header")
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
-def find_scope(root, path):
-    node = root
-    for name in path:
-        matches = [child for child in node.children if child.name == name]
-        if not matches:
-            raise NetlistError("no scope %s in the activity file" % "/".join(path))
-        node = matches[0]
-    return node
+def escape(name):
+    # OpenSTA matches the names of the database as they are, dots, brackets and dollars
+    # included, so only what SAIF itself cannot carry is escaped.
+    return re.sub(r"([()\\\s])", r"\\\1", name)
 
 
-def vcd_name(net):
+def read_saif(path):
+    """Nets of a SAIF file: {instance path: {net: (T1, TC)}} and the duration."""
+    scopes = {}
+    instances = []
+    stack = []
+    nets = None
+    duration = None
+    with open(path) as f:
+        for line in f:
+            match = SAIF_NET.match(line)
+            if match:
+                name, t0, t1, tz, tx, tb, tc = match.groups()
+                if int(tz) or int(tx):
+                    raise NetlistError("%s: unknown or floating values on %s" % (path, name))
+                nets[unescape(name)] = (int(t1), int(tc))
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "(INSTANCE":
+                instances.append(unescape(words[1]))
+                stack.append("instance")
+            elif words[0] == "(NET":
+                nets = scopes.setdefault(tuple(instances), {})
+                stack.append("net")
+            elif words[0] == ")":
+                if stack and stack.pop() == "instance":
+                    instances.pop()
+            elif words[0] == "(DURATION":
+                duration = int(words[1].rstrip(")"))
+    if duration is None:
+        raise NetlistError("%s has no DURATION" % path)
+    return scopes, duration
+
+
+def window_activity(at_start, at_end):
+    """Per-net high time and toggles between the two dumps' ends."""
+    scopes = {}
+    for scope, nets in at_end.items():
+        before = at_start.get(scope, {})
+        scopes[scope] = {name: (t1 - before.get(name, (0, 0))[0], tc - before.get(name, (0, 0))[1])
+                         for name, (t1, tc) in nets.items()}
+    return scopes
+
+
+def net_key(net):
     return net[1:] if net.startswith("\\") else net
 
 
-def cell_scopes(scope, module, modules, depth, counts):
-    """Header lines for the instances of a netlist module traced in scope."""
-    lines = []
-    pad = " " * depth
-    children = {child.name: child for child in scope.children}
-    for master, name, pins in module.instances:
-        if master in modules:
-            child = children.get(vcd_name(name))
-            if child is None:
-                raise NetlistError("no scope for %s in the activity file" % name)
-            lines.append("%s$scope module %s $end\n" % (pad, vcd_name(name)))
-            lines.extend(child.lines)
-            lines.extend(cell_scopes(child, modules[master], modules, depth + 1, counts))
-            lines.append("%s$upscope $end\n" % pad)
-            continue
-        entries = []
-        for pin, bits in pins.items():
-            for position, net in enumerate(bits):
-                if re.match(r"\d+'", net):
-                    continue
-                counts["pins"] += 1
-                code = scope.codes.get(vcd_name(net))
-                if code is None:
-                    counts["missing"] += 1
-                    continue
-                if len(bits) == 1:
-                    entries.append("%s $var wire 1 %s %s $end\n" % (pad, code, pin))
-                else:
-                    entries.append("%s $var wire 1 %s %s [%d] $end\n" % (pad, code, pin, len(bits) - 1 - position))
-        if entries:
-            lines.append("%s$scope module %s $end\n" % (pad, vcd_name(name)))
-            lines.extend(entries)
-            lines.append("%s$upscope $end\n" % pad)
-    return lines
+def write_session_saif(path, scopes, scope, module, duration, root):
+    """A SAIF file for one OpenSTA session: the module's ports and every pin of its
+    instances, each with the activity of its net in the given scope."""
+    nets = scopes.get(tuple(scope))
+    if nets is None:
+        raise NetlistError("no scope %s in the activity" % "/".join(scope))
+    pins = 0
+    missing = 0
 
+    def entry(name, net):
+        t1, tc = nets[net_key(net)]
+        return "(%s (T0 %d) (T1 %d) (TC %d))" % (escape(name), duration - t1, t1, tc)
 
-def write_header(node, path, target, module, modules, out, depth, counts):
-    pad = " " * depth
-    if node.name:
-        out.write("%s$scope module %s $end\n" % (pad, node.name))
-    out.writelines(node.lines)
-    if path == target:
-        out.writelines(cell_scopes(node, module, modules, depth + 1, counts))
-    else:
-        for child in node.children:
-            write_header(child, path + [child.name], target, module, modules, out, depth + 1, counts)
-    if node.name:
-        out.write("%s$upscope $end\n" % pad)
-
-
-def pin_activity_file(dump, path, scope_path, module, modules, clock_net):
-    """Writes the activity file with a variable for every cell pin, and returns the
-    pin coverage, the value changes in the window, and the clock's toggles."""
-    counts = {"pins": 0, "missing": 0}
-    with open(dump) as handle, open(path, "w") as out:
-        root, header = read_vcd_header(handle)
-        for line in header:
-            if line.split()[:1] == ["$scope"]:
-                break
-            out.write(line)
-        dut = find_scope(root, scope_path)
-        clock_code = dut.codes.get(clock_net)
-        if clock_code is None:
-            raise NetlistError("no %s in the activity file" % clock_net)
-        for child in root.children:
-            write_header(child, [child.name], scope_path, module, modules, out, 1, counts)
-        out.write("$enddefinitions $end\n")
-
-        changes = 0
-        clock_toggles = 0
-        first = last = None
-        for line in handle:
-            out.write(line)
-            head = line[:1]
-            if head == "#":
-                stamp = int(line[1:])
-                first = stamp if first is None else first
-                last = stamp
-            elif head in "01xz":
-                changes += 1
-                if line[1:].rstrip("\n") == clock_code:
-                    clock_toggles += 1
-            elif head == "b":
-                changes += 1
-    return counts, changes, clock_toggles, first, last
+    with open(path, "w") as out:
+        out.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n'
+                  "(TIMESCALE 1 ps)\n(DURATION %d)\n(INSTANCE %s\n (NET\n" % (duration, root))
+        for port in module.port_bits():
+            pins += 1
+            if net_key(port) in nets:
+                out.write("  %s\n" % entry(port, port))
+            else:
+                missing += 1
+        out.write(" )\n")
+        for master, name, connections in module.instances:
+            lines = []
+            for pin, bits in connections.items():
+                for position, net in enumerate(bits):
+                    if re.match(r"\d+'", net):
+                        continue
+                    pins += 1
+                    if net_key(net) not in nets:
+                        missing += 1
+                        continue
+                    pin_name = pin if len(bits) == 1 else "%s[%d]" % (pin, len(bits) - 1 - position)
+                    lines.append("   %s\n" % entry(pin_name, net))
+            if lines:
+                out.write(" (INSTANCE %s\n  (NET\n" % escape(net_key(name)))
+                out.writelines(lines)
+                out.write("  )\n )\n")
+        out.write(")\n)\n")
+    return pins, missing
 
 
 # Simulation
@@ -196,27 +170,39 @@ def bench_files(design):
 def build_simulation(level, netlists, models, out_dir, threads):
     bench_top, files = bench_files(LEVELS[level]["design"])
     build = os.path.join(out_dir, "obj")
-    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--trace-depth", "3",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "activity_tb",
-               "-DBENCH=%s" % bench_top, "--Mdir", build, "-j", str(threads), "-fno-dfg",
+    # Tracing stops above the cells: their pins take their nets' figures.
+    depth = 3 if level == "part" else 4
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
+               "--trace-depth", str(depth), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "activity_tb", "-DBENCH=%s" % bench_top, "--Mdir", build,
+               "-j", str(threads), "-fno-dfg",
                # The C++ of a whole netlist takes minutes to optimize.
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-o", "activity"]
-    if level == "top":
-        # Each partition is built once as a library of its own and placed eight times.
-        config = os.path.join(out_dir, "hierarchy.vlt")
-        with open(config, "w") as f:
-            f.write('`verilator_config\nhier_block -module "upp_part"\n')
-        command += ["--hierarchical", config]
+    # The top is built flat: Verilator's SAIF writer fails on hierarchical blocks.
     command += files + [ACTIVITY_TB, models] + netlists
-    gate_netlist.run(command, os.path.join(out_dir, "build.log"), SIM_SECONDS)
-    return os.path.join(build, "activity")
+
+    # A build of the same command on unchanged sources is used again.
+    binary = os.path.join(build, "activity")
+    stamp = os.path.join(out_dir, "build.command")
+    sources = files + [ACTIVITY_TB, models] + netlists
+    if os.path.isfile(binary) and os.path.isfile(stamp):
+        with open(stamp) as f:
+            same = f.read() == " ".join(command)
+        if same and all(os.path.getmtime(path) < os.path.getmtime(binary) for path in sources):
+            return binary, False
+    if os.path.isfile(stamp):
+        os.remove(stamp)
+    gate_netlist.run(command, os.path.join(out_dir, "build.log"), BUILD_SECONDS)
+    with open(stamp, "w") as f:
+        f.write(" ".join(command))
+    return binary, True
 
 
-def run_workload(binary, workload, out_dir):
-    """Runs the bench once for its result and its window, then again to dump the
-    window's activity."""
+def run_workload(binary, workload, out_dir, bench_args):
+    """Runs the bench once for its result and its window, then twice more to dump
+    the activity up to the window's start and up to its end."""
     log = os.path.join(out_dir, "%s_bench.log" % workload)
-    plusargs = ["+test=%s" % workload, "+period_ns=%g" % PERIOD_NS]
+    plusargs = ["+test=%s" % workload] + bench_args + ["+period_ns=%g" % PERIOD_NS]
     gate_netlist.run([binary] + plusargs, log, SIM_SECONDS, cwd=ROOT)
     with open(log) as f:
         text = f.read()
@@ -232,50 +218,80 @@ def run_workload(binary, workload, out_dir):
     if end - start < 100 * PERIOD_NS:
         raise NetlistError("%s: window %d to %d ns is too short to measure" % (workload, start, end))
 
-    dump = os.path.join(out_dir, "%s_nets.vcd" % workload)
-    log = os.path.join(out_dir, "%s_dump.log" % workload)
-    gate_netlist.run([binary] + plusargs + ["+dump_from_ns=%d" % start, "+dump_to_ns=%d" % end,
-                                            "+dump=%s" % dump], log, SIM_SECONDS, cwd=ROOT)
-    with open(log) as f:
-        if "ACTIVITY DUMPED" not in f.read():
-            raise NetlistError("%s: no activity dumped (log %s)" % (workload, log))
-    return start, end, dump
+    dumps = []
+    for label, stop in (("start", start), ("end", end)):
+        dump = os.path.join(out_dir, "%s_%s.saif" % (workload, label))
+        log = os.path.join(out_dir, "%s_%s.log" % (workload, label))
+        gate_netlist.run([binary] + plusargs + ["+dump_from_ns=0", "+dump_to_ns=%d" % stop,
+                                                "+dump=%s" % dump], log, SIM_SECONDS, cwd=ROOT)
+        with open(log) as f:
+            if "ACTIVITY DUMPED" not in f.read() or not os.path.isfile(dump):
+                raise NetlistError("%s: no activity dumped (log %s)" % (workload, log))
+        dumps.append(dump)
+    return start, end, dumps
 
 
 # Power
 
-def run_power(args, workload, activity, scope, out_dir):
-    out = os.path.join(out_dir, workload + "_power")
+def sessions_for(args, modules):
+    """OpenSTA sessions of a level: (name, database, SDC, SPEF, activity scope, module)."""
+    scope = ["activity_tb", "bench", "dut"]
+    if args.level == "part":
+        return [("upp_part", args.odb, LEVELS["part"]["sdc"], args.spef, scope, modules["upp_part"])]
+    # The top's database holds the partitions as blocks, so each copy is a session
+    # of the partition's database with that copy's activity.
+    result = [("upp_top", args.odb, LEVELS["top"]["sdc"], args.spef, scope, modules["upp_top"])]
+    for master, name, _ in modules["upp_top"].instances:
+        if master == "upp_part":
+            result.append((name, args.part_odb, LEVELS["part"]["sdc"], args.part_spef,
+                           scope + [net_key(name)], modules["upp_part"]))
+    return result
+
+
+def run_session(args, session, activity, out):
+    name, database, sdc, spef, _, module = session
     env = dict(os.environ,
-               POWER_LIBS=" ".join(args.liberty), POWER_ODB=os.path.abspath(args.odb),
-               POWER_SDC=os.path.join(ROOT, LEVELS[args.level]["sdc"]), POWER_VCD=activity,
-               POWER_SCOPE=scope, POWER_OUT=out, POWER_SPEF=args.spef or "")
+               POWER_LIBS=" ".join(args.liberty), POWER_ODB=os.path.abspath(database),
+               POWER_SDC=os.path.join(ROOT, sdc), POWER_SAIF=activity, POWER_SCOPE=module.name,
+               POWER_OUT=out, POWER_SPEF=spef or "")
     log = out + ".log"
-    gate_netlist.run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", POWER_TCL],
+    gate_netlist.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", POWER_TCL],
                      log, STA_SECONDS, env=env, cwd=ROOT)
     with open(log) as f:
         text = f.read()
     with open(out + ".annotation") as f:
         annotation = f.read()
-    annotated = re.search(r"^vcd\s+(\d+)$", annotation, re.M)
+    annotated = re.search(r"^saif\s+(\d+)$", annotation, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", annotation, re.M)
-    pins = re.search(r"^power: pins (\d+)$", text, re.M)
-    if not annotated or not unannotated or not pins:
-        raise NetlistError("%s: unparsed activity annotation (%s)" % (workload, out + ".annotation"))
+    if not annotated or not unannotated:
+        raise NetlistError("%s: unparsed activity annotation (%s)" % (name, out + ".annotation"))
+    annotated, unannotated = int(annotated.group(1)), int(unannotated.group(1))
+    # Every pin on a net takes its activity from the run, so that no figure rests on defaults.
+    connected = re.search(r"^power: unannotated (\d+)(.*)$", text, re.M)
+    open_pins = re.search(r"^power: pins_without_net (\d+)$", text, re.M)
+    if not connected or not open_pins:
+        raise NetlistError("%s: no count of unannotated pins in %s" % (name, log))
+    if int(connected.group(1)):
+        raise NetlistError("%s: %s pins on nets have no activity from the run, first%s"
+                           % (name, connected.group(1), connected.group(2)))
+
     with open(out + ".json") as f:
         try:
             report = json.load(f)
         except ValueError:
-            raise NetlistError("%s: unparsed power report %s" % (workload, out + ".json"))
+            raise NetlistError("%s: unparsed power report %s" % (name, out + ".json"))
     srams = []
     for match in re.finditer(r"^power: sram (\S+) (\S+) (\S+) (\S+)$", text, re.M):
-        name, density, duty, origin = match.groups()
-        if origin != "vcd":
-            raise NetlistError("%s: %s/ce_in has no activity from the run (%s)" % (workload, name, origin))
-        srams.append((name, float(duty)))
-    return {"annotated": int(annotated.group(1)), "unannotated": int(unannotated.group(1)),
-            "pins": int(pins.group(1)), "report": report, "srams": srams,
-            "parasitics": "SPEF" if args.spef else "placement estimate"}
+        sram, density, duty, origin = match.groups()
+        if origin != "saif":
+            raise NetlistError("%s: %s/ce_in has no activity from the run (%s)" % (name, sram, origin))
+        srams.append((sram, float(duty)))
+    gates = re.search(r"^power: gated_clocks (\d+) running (\d+)$", text, re.M)
+    if not gates:
+        raise NetlistError("%s: no clock gate count in %s" % (name, log))
+    return {"report": report, "srams": srams, "annotated": annotated,
+            "pins": annotated + unannotated, "open": int(open_pins.group(1)),
+            "gates": (int(gates.group(1)), int(gates.group(2)))}
 
 
 def group_mw(report, group):
@@ -286,92 +302,128 @@ def group_mw(report, group):
     raise NetlistError("power report has no group %s (has %s)" % (group, ", ".join(report)))
 
 
+def measure(args, modules, workload, start, end, dumps):
+    at_start, start_duration = read_saif(dumps[0])
+    at_end, end_duration = read_saif(dumps[1])
+    if start_duration != round(start * 1000) or end_duration != round(end * 1000):
+        raise NetlistError("%s: dumps end at %d and %d ps, not at the window's %d and %d ns"
+                           % (workload, start_duration, end_duration, start, end))
+    scopes = window_activity(at_start, at_end)
+    duration = end_duration - start_duration
+    cycles = (end - start) / PERIOD_NS
+    sessions = sessions_for(args, modules)
+
+    # The run must have clocked the level through the window.
+    top_nets = scopes.get(tuple(sessions[0][4]), {})
+    toggles = top_nets.get("clk", (0, 0))[1]
+    if abs(toggles - 2 * cycles) > 0.01 * 2 * cycles:
+        raise NetlistError("%s: clk toggled %d times in %d cycles" % (workload, toggles, cycles))
+    if not any(tc for nets in scopes.values() for name, (t1, tc) in nets.items() if name != "clk"):
+        raise NetlistError("%s: no net but the clock toggled between %d and %d ns" % (workload, start, end))
+
+    jobs = []
+    for session in sessions:
+        activity = os.path.join(args.out, "%s_%s.saif" % (workload, session[0]))
+        pins, missing = write_session_saif(activity, scopes, session[4], session[5], duration, session[5].name)
+        if missing:
+            raise NetlistError("%s: %d of %d pins of %s have no net in the activity"
+                               % (workload, missing, pins, session[0]))
+        jobs.append((session, activity, os.path.join(args.out, "%s_%s_power" % (workload, session[0]))))
+    with ThreadPoolExecutor(max_workers=args.threads) as pool:
+        results = list(pool.map(lambda job: run_session(args, *job), jobs))
+
+    figures = {"window_ns": [start, end], "sequential_mw": 0.0, "combinational_mw": 0.0,
+               "clock_mw": 0.0, "pad_mw": 0.0, "sram_mw": 0.0,
+               "enabled_per_cycle": 0.0, "srams": 0, "annotated": 0, "pins": 0, "pins_without_net": 0,
+               "gated_clocks": 0, "running_clocks": 0,
+               "parasitics": "SPEF" if args.spef else "placement estimate"}
+    for (session, activity, _), result in zip(jobs, results):
+        for group in ("sequential", "combinational", "clock", "pad"):
+            figures[group + "_mw"] += group_mw(result["report"], group)
+        for _, duty in result["srams"]:
+            figures["sram_mw"] += duty * SRAM_ENABLED_MW + (1 - duty) * SRAM_DISABLED_MW
+            figures["enabled_per_cycle"] += duty
+        figures["srams"] += len(result["srams"])
+        figures["annotated"] += result["annotated"]
+        figures["pins"] += result["pins"]
+        figures["pins_without_net"] += result["open"]
+        figures["gated_clocks"] += result["gates"][0]
+        figures["running_clocks"] += result["gates"][1]
+        os.remove(activity)
+    if figures["srams"] != LEVELS[args.level]["srams"]:
+        raise NetlistError("%s: %d SRAMs found, %d expected" % (workload, figures["srams"],
+                                                                  LEVELS[args.level]["srams"]))
+    figures["cells_mw"] = sum(figures[g + "_mw"] for g in ("sequential", "combinational", "clock", "pad"))
+    figures["total_mw"] = figures["cells_mw"] + figures["sram_mw"]
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--odb", required=True, help="the level's layout database")
     parser.add_argument("--spef", help="parasitics extracted from that database")
-    parser.add_argument("--netlist", help="a netlist to simulate in place of the database's")
-    parser.add_argument("--part-netlist", help="the partition's netlist, for the top")
+    parser.add_argument("--part-odb", help="the partition's database, for the top")
+    parser.add_argument("--part-spef", help="the partition's parasitics, for the top")
     parser.add_argument("--workloads", nargs="+", default=list(WORKLOADS), choices=WORKLOADS)
+    parser.add_argument("--bench-args", default="", help="more plusargs for every bench run")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    level = LEVELS[args.level]
     started = time.time()
     results = {}
 
     try:
-        if args.spef and not os.path.isfile(args.spef):
-            raise NetlistError("no SPEF %s" % args.spef)
-        cell_liberty = gate_netlist.liberty_from_env("WC_NLDM_LIB_FILES")
-        args.liberty = cell_liberty + gate_netlist.liberty_from_env("ADDITIONAL_LIBS")
+        for path in (args.odb, args.spef, args.part_odb, args.part_spef):
+            if path and not os.path.isfile(path):
+                raise NetlistError("no file %s" % path)
+        if args.level == "top" and not args.part_odb:
+            raise NetlistError("the top needs --part-odb")
+        args.liberty = gate_netlist.liberty_from_env("WC_NLDM_LIB_FILES")
 
-        # Netlist and models
-        if args.netlist:
-            netlist = args.netlist
-        else:
-            netlist = os.path.join(args.out, "level.v")
-            gate_netlist.write_netlist(args.odb, netlist, args.threads)
-        netlists = [netlist]
-        if args.level == "top":
-            if not args.part_netlist:
-                raise NetlistError("the top needs --part-netlist")
-            netlists.append(args.part_netlist)
+        # Netlists, always from the databases that the power is read from, and models
+        netlists = []
+        for database, name in ((args.odb, "level"), (args.part_odb if args.level == "top" else None, "part")):
+            if database:
+                netlists.append(os.path.join(args.out, "%s.v" % name))
+                gate_netlist.write_netlist(database, netlists[-1], args.threads)
         modules = {}
         for path in netlists:
             modules.update(gate_netlist.parse_netlist(path))
-        if level["module"] not in modules:
-            raise NetlistError("no module %s in %s" % (level["module"], netlist))
+        for name in ("upp_part",) + (("upp_top",) if args.level == "top" else ()):
+            if name not in modules:
+                raise NetlistError("no module %s in %s" % (name, " ".join(netlists)))
         masters = gate_netlist.used_masters(modules)
-        models, _, empty = gate_netlist.build_cell_models(masters, cell_liberty,
+        models, _, empty = gate_netlist.build_cell_models(masters, args.liberty,
                                                           os.path.join(args.out, "models"))
         gate_netlist.check_empty_models(modules, empty)
         simulated = [gate_netlist.verilator_names(path, os.path.join(args.out, "sim_%d.v" % index))
                      for index, path in enumerate(netlists)]
-        binary = build_simulation(args.level, simulated, models, args.out, args.threads)
-        built = time.time()
-        print("power_report: simulation built in %.0f s" % (built - started))
+        binary, built = build_simulation(args.level, simulated, models, args.out, args.threads)
+        print("power_report: simulation %s in %.0f s" % ("built" if built else "unchanged", time.time() - started))
+
+        # Runs, side by side
+        step = time.time()
+        with ThreadPoolExecutor(max_workers=args.threads) as pool:
+            runs = dict(zip(args.workloads, pool.map(
+                lambda w: run_workload(binary, w, args.out, args.bench_args.split()), args.workloads)))
+        print("power_report: %d workloads simulated in %.0f s" % (len(runs), time.time() - step))
 
         for workload in args.workloads:
             step = time.time()
-            start, end, dump = run_workload(binary, workload, args.out)
-            activity = os.path.join(args.out, "%s.vcd" % workload)
-            counts, changes, clock_toggles, first, last = pin_activity_file(
-                dump, activity, ["activity_tb", "bench", "dut"], modules[level["module"]], modules, "clk")
-            os.remove(dump)
-            cycles = (end - start) / PERIOD_NS
-            if changes == 0 or first is None:
-                raise NetlistError("%s: no activity between %d and %d ns" % (workload, start, end))
-            if abs(clock_toggles - 2 * cycles) > 0.01 * 2 * cycles:
-                raise NetlistError("%s: clk toggled %d times in %d cycles" % (workload, clock_toggles, cycles))
-            coverage = 1 - counts["missing"] / max(counts["pins"], 1)
-            if coverage < MIN_ANNOTATED:
-                raise NetlistError("%s: only %.1f%% of the cell pins' nets are in the activity file"
-                                   % (workload, 100 * coverage))
-            power = run_power(args, workload, activity, "activity_tb/bench/dut", args.out)
-            if power["annotated"] < MIN_ANNOTATED * power["pins"]:
-                raise NetlistError("%s: OpenSTA annotated %d of %d pins" % (workload, power["annotated"], power["pins"]))
-            if len(power["srams"]) != level["srams"]:
-                raise NetlistError("%s: %d SRAMs found, %d expected" % (workload, len(power["srams"]), level["srams"]))
-            report = power["report"]
-            cells = sum(group_mw(report, group) for group in ("sequential", "combinational", "clock", "pad"))
-            sram = sum(duty * SRAM_ENABLED_MW + (1 - duty) * SRAM_DISABLED_MW for _, duty in power["srams"])
-            results[workload] = {
-                "window_ns": (start, end), "cells_mw": cells, "sram_mw": sram, "total_mw": cells + sram,
-                "sequential_mw": group_mw(report, "sequential"),
-                "combinational_mw": group_mw(report, "combinational"),
-                "clock_mw": group_mw(report, "clock"),
-                "macro_liberty_mw": group_mw(report, "macro"),
-                "enabled_per_cycle": sum(duty for _, duty in power["srams"]),
-                "annotated": "%d of %d" % (power["annotated"], power["pins"]),
-                "parasitics": power["parasitics"]}
-            os.remove(activity)
+            start, end, dumps = runs[workload]
+            figures = measure(args, modules, workload, start, end, dumps)
+            for dump in dumps:
+                os.remove(dump)
+            results[workload] = figures
             print("power_report: %s: window %d to %d ns, cells %.3f mW, SRAMs %.3f mW "
-                  "(%.2f enabled a cycle), total %.3f mW; %d of %d pins annotated; %.0f s"
-                  % (workload, start, end, cells, sram, results[workload]["enabled_per_cycle"],
-                     cells + sram, power["annotated"], power["pins"], time.time() - step))
+                  "(%.2f enabled a cycle), total %.3f mW; %d of %d pins annotated (%d on no net), "
+                  "%d of %d gated clocks running; %.0f s"
+                  % (workload, start, end, figures["cells_mw"], figures["sram_mw"],
+                     figures["enabled_per_cycle"], figures["total_mw"], figures["annotated"],
+                     figures["pins"], figures["pins_without_net"], figures["running_clocks"],
+                     figures["gated_clocks"], time.time() - step))
     except NetlistError as error:
         print("power_report: FAIL %s" % error)
         return 1
@@ -379,13 +431,14 @@ def main():
     # Table and ratios
     summary = os.path.join(args.out, "power.json")
     with open(summary, "w") as f:
-        json.dump({"level": args.level, "odb": args.odb, "spef": args.spef, "workloads": results}, f, indent=2)
-    print("power_report: %-8s %10s %10s %10s %10s %10s" % ("workload", "seq mW", "comb mW", "clock mW",
-                                                           "SRAM mW", "total mW"))
+        json.dump({"level": args.level, "odb": args.odb, "spef": args.spef, "part_odb": args.part_odb,
+                   "part_spef": args.part_spef, "workloads": results}, f, indent=2)
+    print("power_report: %-8s %10s %10s %10s %10s %10s %10s" % (
+        "workload", "seq mW", "comb mW", "clock mW", "cells mW", "SRAM mW", "total mW"))
     for workload, figures in results.items():
-        print("power_report: %-8s %10.3f %10.3f %10.3f %10.3f %10.3f" % (
+        print("power_report: %-8s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f" % (
             workload, figures["sequential_mw"], figures["combinational_mw"], figures["clock_mw"],
-            figures["sram_mw"], figures["total_mw"]))
+            figures["cells_mw"], figures["sram_mw"], figures["total_mw"]))
     failed = []
     if "burst" in results:
         burst = results["burst"]
@@ -393,19 +446,20 @@ def main():
             ratio = results["idle"]["cells_mw"] / burst["cells_mw"]
             print("power_report: idle cells / burst cells %.1f%%, at most %.0f%%" % (100 * ratio, 100 * IDLE_LIMIT))
             if ratio > IDLE_LIMIT:
-                failed.append("idle")
+                failed.append("idle ratio")
         if "quarter" in results:
             ratio = results["quarter"]["total_mw"] / burst["total_mw"]
             print("power_report: quarter total / burst total %.1f%%, at most %.0f%%"
                   % (100 * ratio, 100 * QUARTER_LIMIT))
             if ratio > QUARTER_LIMIT:
-                failed.append("quarter")
+                failed.append("quarter ratio")
     missing = [w for w in ("burst", "idle", "quarter") if w not in results]
     if missing:
         print("power_report: no ratio without %s" % ", ".join(missing))
         failed.append("ratios")
-    print("power_report: %s in %.0f s, parasitics: %s; figures in %s"
-          % (args.level, time.time() - started, "SPEF" if args.spef else "placement estimate", summary))
+    print("power_report: %s in %.0f s, parasitics %s; figures in %s"
+          % (args.level, time.time() - started, "from SPEF" if args.spef else "estimated from placement",
+             summary))
     if failed:
         print("power_report: FAIL %s" % ", ".join(failed))
         return 1

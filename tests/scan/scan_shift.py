@@ -11,11 +11,12 @@ chain fails.
 import argparse
 import os
 import re
+import shutil
 import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "scripts"))
+sys.path.insert(0, os.path.join(ROOT, "flow", "common"))
 import gate_netlist  # noqa: E402
 from gate_netlist import NetlistError  # noqa: E402
 
@@ -202,12 +203,20 @@ def simulate(level, top, chains, files, out_dir, threads):
         for record in chains:
             f.write("%08x\n" % ((record["inversions"] % 2) << 31 | record["flops"]))
     build = os.path.join(out_dir, "obj")
+    if os.path.isdir(build):
+        shutil.rmtree(build)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-PINMISSING", "--top-module", "scan_shift_tb", "-DDUT=%s" % top,
-               "-GCHAINS=%d" % len(chains), "--Mdir", build, "-j", str(threads),
+               "-GCHAINS=%d" % len(chains), "--Mdir", build, "-j", str(threads), "-fno-dfg",
                # The C++ of a whole netlist takes minutes to optimize, for a run of a second.
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "-o", "scan_shift", BENCH] + files
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-o", "scan_shift"]
+    if level == "top":
+        # Each partition is built once as a library of its own and placed eight times.
+        config = os.path.join(out_dir, "hierarchy.vlt")
+        with open(config, "w") as f:
+            f.write('`verilator_config\nhier_block -module "upp_part"\n')
+        command += ["--hierarchical", config]
+    command += [BENCH] + files
     started = time.time()
     gate_netlist.run(command, os.path.join(out_dir, "build.log"), SIM_SECONDS * 4)
     built = time.time()
@@ -242,8 +251,7 @@ def main():
                     raise NetlistError("no netlist %s" % given)
                 return given
             if not database:
-                raise NetlistError("give --%s-odb or a netlist" % name if name != "level" else
-                                   "give --odb or --netlist")
+                raise NetlistError("no database or netlist for the %s" % ("level" if name == "level" else "partition"))
             path = os.path.join(args.out, "%s.v" % name)
             gate_netlist.write_netlist(database, path, args.threads)
             return path
