@@ -48,6 +48,6 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # The peak workload keeps five of the eight SRAMs enabled in every cycle, 3.2 mW
 # each on average by the specification's count of 5 mW enabled and 0.2 mW
-# disabled. The fakeram Liberty's own clock-pin energy comes on top, so the SRAM
-# share is overstated and the drop is judged on the safe side.
-macro_mw.fakeram_256x128 = 3.2
+# disabled. The fakeram Liberty already gives each instance 2.84 mW at SS on this
+# workload, almost all of it clock-pin energy, so the rest is added here.
+macro_mw.fakeram_256x128 = 0.36

@@ -109,6 +109,7 @@ part-paths: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
 PART_CTS_ODB    = $(UPP_PART_RESULTS)/4_cts.odb
 PART_GRT_ODB    = $(UPP_PART_RESULTS)/5_1_grt.odb
 PART_ROUTED_ODB = $(UPP_PART_RESULTS)/5_route.odb
+PART_ECO_ODB    = $(UPP_PART_RESULTS)/5_4_eco.odb
 PART_FINAL_ODB  = $(UPP_PART_RESULTS)/6_final.odb
 PART_FINAL_GDS  = $(UPP_PART_RESULTS)/6_final.gds
 PART_VIEW_CORNERS = slow typical fast
@@ -119,23 +120,30 @@ UPP_PART_CTS_INPUTS = $(UPP_PART_STAMPS)/place.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, cts.mk pre_cts.tcl post_cts.tcl)
 UPP_PART_ROUTE_INPUTS = $(UPP_PART_STAMPS)/cts.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, route.mk post_global_route.tcl)
+UPP_PART_ECO_INPUTS = $(UPP_PART_STAMPS)/route.sha \
+  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, eco.mk eco_extract.tcl eco.tcl)
 UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/route.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, final.mk post_final_report.tcl)
 UPP_PART_VIEWS_INPUTS = $(UPP_PART_STAMPS)/final.sha \
   $(addprefix $(UPP_PART_ROOT)/, flow/upp_part/abstract_lef.tcl flow/upp_part/timing_view.tcl \
     constraints/upp_part_views.sdc constraints/upp_part_func.sdc constraints/upp_part_shift.sdc)
 
+# The ECO runs outside the stock stages, so its settings come in here.
+include $(UPP_PART_DIR)/eco.mk
+
 # Liberty of each view corner, as named in the flow's variables
 UPP_PART_VIEW_LIBS_slow    = WC_NLDM_LIB_FILES
 UPP_PART_VIEW_LIBS_typical = TC_NLDM_LIB_FILES
 UPP_PART_VIEW_LIBS_fast    = BC_NLDM_LIB_FILES
 
-.PHONY: part-cts part-grt part-route part-final part-views
+.PHONY: part-cts part-grt part-route part-eco part-final part-views
 
 $(UPP_PART_STAMPS)/cts.sha: $(UPP_PART_STAMPS)/place.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_CTS_INPUTS))
 $(UPP_PART_STAMPS)/route.sha: $(UPP_PART_STAMPS)/cts.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ROUTE_INPUTS))
+$(UPP_PART_STAMPS)/eco.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
+	$(call upp_part_hash,$(UPP_PART_ECO_INPUTS))
 $(UPP_PART_STAMPS)/final.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_FINAL_INPUTS))
 $(UPP_PART_STAMPS)/views.sha: $(UPP_PART_STAMPS)/final.sha upp_part-hash
@@ -150,6 +158,13 @@ $(PART_GRT_ODB): $(UPP_PART_STAMPS)/route.sha $(PART_CTS_ODB)
 
 $(PART_ROUTED_ODB): $(PART_GRT_ODB)
 	$(UPP_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Hold repair on the routed database, against its extracted parasitics. Its first
+# run did not converge in detailed routing (1,764 violations, mostly M1 and M2
+# spacing, after 64 iterations), so the final stage does not use it yet.
+$(PART_ECO_ODB): $(UPP_PART_STAMPS)/eco.sha $(PART_ROUTED_ODB)
+	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_ROUTED_ODB)
 	$(UPP_PART_ORFS) do-finish
@@ -180,5 +195,14 @@ $(UPP_PART_WORK)/upp_part_%.sdc: $(UPP_PART_ROOT)/constraints/upp_part_%.sdc $(P
 part-cts: $(PART_CTS_ODB)
 part-grt: $(PART_GRT_ODB)
 part-route: $(PART_ROUTED_ODB)
+part-eco: $(PART_ECO_ODB)
 part-final: $(PART_FINAL_GDS)
 part-views: $(PART_VIEWS)
+
+# Layout picture of the final GDS for the README and the run records
+$(UPP_PART_ROOT)/runs/upp_part_layout.png: $(PART_FINAL_GDS) $(UPP_PART_ROOT)/flow/upp_part/layout_image.py
+	cd $(UPP_PART_ROOT) && timeout 600 klayout -zz -rd gds=$(PART_FINAL_GDS) \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -r flow/upp_part/layout_image.py
+
+.PHONY: part-image
+part-image: $(UPP_PART_ROOT)/runs/upp_part_layout.png
