@@ -185,3 +185,125 @@ proc scan_stitch_chains {args} {
     utl::info FLW 9405 "Chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]."
   }
 }
+
+# Orders each of the given chains again once the clock tree is built, keeping
+# every flop on its chain. The flops of a chain are grouped by the clock net on
+# their pins (a leaf of the tree), the groups run from the latest mean clock
+# arrival to the earliest, and inside a group the chain runs by row and x.
+# Each shift step then launches no earlier than it captures, except for the
+# spread inside a leaf, so the scan-in pins need little hold repair. Buffers
+# left without loads by the change are removed.
+# chains: list of chain numbers; scan_in and scan_out: port base names.
+proc scan_restitch_by_clock {chains {scan_in scan_in} {scan_out scan_out} {flop_pattern SDFH*}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Predecessor of each scan flop: the flop or port buffer behind its SI pin,
+  # through any buffers that repair put on the way.
+  set next {}
+  foreach inst [$block getInsts] {
+    if {![string match $flop_pattern [[$inst getMaster] getName]]} { continue }
+    set from [scan_driver_through_buffers [[$inst findITerm SI] getNet]]
+    if {$from eq ""} { utl::error FLW 9410 "[$inst getName]/SI has no driver." }
+    if {[dict exists $next [$from getName]]} {
+      utl::error FLW 9411 "[$from getName] drives two scan inputs."
+    }
+    dict set next [$from getName] $inst
+  }
+
+  set restitched 0
+  foreach chain $chains {
+    set in_buffer [$block findInst ${scan_in}_${chain}_buffer]
+    set out_buffer [$block findInst ${scan_out}_${chain}_buffer]
+    if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+      utl::error FLW 9412 "Chain $chain has no port buffers."
+    }
+    set flops {}
+    set at [$in_buffer getName]
+    while {[dict exists $next $at]} {
+      set inst [dict get $next $at]
+      lappend flops $inst
+      set at [$inst getName]
+      if {[llength $flops] > 100000} { utl::error FLW 9413 "Chain $chain does not end." }
+    }
+    set last [scan_driver_through_buffers [[$out_buffer findITerm A] getNet]]
+    if {$last eq "" || [$last getName] ne [[lindex $flops end] getName]} {
+      utl::error FLW 9414 "Chain $chain does not end at its scan_out buffer."
+    }
+
+    # Groups by clock net, latest first
+    set groups {}
+    foreach inst $flops {
+      set clock_pin [get_pins [$inst getName]/CLK]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      lassign [$inst getLocation] x y
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $arrival $x $y $inst]
+    }
+    set ranked {}
+    dict for {net members} $groups {
+      set total 0.0
+      foreach member $members { set total [expr {$total + [lindex $member 0]}] }
+      lappend ranked [list [expr {$total / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -real -decreasing -index 0 $ranked] {
+      set members [lsort -integer -index 1 [lindex $group 1]]
+      set members [lsort -integer -index 2 $members]
+      lappend order {*}[lmap member $members { lindex $member 3 }]
+    }
+
+    # Stitch again in the new order
+    set previous [[$in_buffer findITerm Y] getNet]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set a [$out_buffer findITerm A]
+    $a disconnect
+    $a connect $previous
+    utl::info FLW 9415 "Chain $chain: [llength $order] flops in [dict size $groups] clock groups, latest first."
+    incr restitched
+  }
+
+  # Buffers whose outputs lost every load
+  set removed 0
+  for {set again 1} {$again} {} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      set y [$inst findITerm Y]
+      set net [$y getNet]
+      if {$net eq "NULL"} { continue }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 0 && [llength [$input_net getBTerms]] == 0} {
+          odb::dbNet_destroy $input_net
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  utl::info FLW 9416 "Restitched $restitched chains by clock arrival; removed $removed buffers left without loads."
+}
+
+# The instance that drives a net, looking through buffers; "" when none.
+proc scan_driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] || [string match scan_*_buffer [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}

@@ -107,6 +107,10 @@ export MAX_ROUTING_LAYER = M7
 # delay from its Liberty view (no -no_insertion_delay here).
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_WIRE_LAYER = M5
+# Own clock feeds to the partitions: repeater spacing, and how far ahead of its
+# target a feed may arrive
+export TOP_CLOCK_FEED_SPACING_UM = 60
+export TOP_CLOCK_FEED_TOLERANCE_PS = 10
 export CTS_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_CLOCK_BUFFER)
 

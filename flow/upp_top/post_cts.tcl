@@ -28,51 +28,153 @@ if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-
 } else {
   utl::warn FLW 193 "the partition's slow view gives no max_clock_tree_path; insertion delay taken as 0"
 }
-set target [expr {$mean - $insertion}]
 
-# Each partition pin joins the net of the tree buffer whose output arrival is nearest
-# the target, counting 1 ps for each um between the buffer and the pin.
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-      lassign [$inst getLocation] x y
-      lappend candidates [list [$iterm getNet] [get_property $pin arrival_max_rise] $x $y]
-    }
-  }
+# Partition clock feeds
+# A partition's registers must be clocked with the spine registers on its port
+# paths. The built tree has no buffer early enough near the outer columns (the
+# nearest arrivals there were 400 to 500 ps for about 200 wanted), so each pair
+# of partitions gets its own feed from the clock port: BUFx12 repeaters along the
+# spine, then delay stages beside the pins until the hold slacks into and out of
+# the pins are balanced.
+set repeater_master [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)]
+set spacing [expr {round($::env(TOP_CLOCK_FEED_SPACING_UM) * $dbu)}]
+set root_net [[$block findBTerm clk] getNet]
+lassign [[lindex [$root_net getITerms] 0] getAvgXY] found root_x root_y
+
+proc feed_buffer {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
 }
+
+set pairs {}
 foreach iterm $::top_partition_clocks {
-  lassign [$iterm getAvgXY] located pin_x pin_y
-  set best ""
-  set best_cost 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
-    }
+  regexp {(\d+)$} [[$iterm getInst] getName] -> index
+  dict lappend pairs [expr {$index / 2}] $iterm
+}
+
+# Hold balance of a pair
+# Moving a pair's clock pin later by d takes d from the hold slack of the paths
+# into its inputs and gives d to the paths out of its outputs. The worst of each,
+# over both corners, is what the feeds balance: half their difference is how much
+# later the pins should be clocked.
+proc feed_imbalance {names} {
+  set inputs [get_pins -of_objects [get_cells $names] -filter "direction == input && name != clk"]
+  set outputs [get_pins -of_objects [get_cells $names] -filter "direction == output"]
+  set into 1e9
+  foreach pin $inputs { set into [expr {min($into, [get_property $pin slack_min])}] }
+  set out_of 1e9
+  foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+    set out_of [expr {min($out_of, [get_property $pin slack_min])}]
   }
-  lassign $best net arrival x y
-  $iterm connect $net
-  utl::info FLW 192 [format "%s on %s, buffer arrival %.1f ps for a target of %.1f ps, %.1f um away" \
-    [[$iterm getInst] getName] [$net getName] $arrival $target \
-    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  return [list [expr {($into - $out_of) / 2.0}] $into $out_of]
+}
+
+# Repeaters along the spine, then across to the pins
+set feed_nets {}
+set feed_places {}
+dict for {pair pins} $pairs {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  set pin_y [expr {$pin_y / [llength $pins]}]
+  set net $root_net
+  set x $root_x
+  set stage 0
+  while {abs($pin_x - $x) > $spacing} {
+    set x [expr {$x + ($pin_x > $x ? $spacing : -$spacing)}]
+    set next [odb::dbNet_create $block clock_feed_${pair}_$stage]
+    $next setSigType CLOCK
+    feed_buffer $repeater_master clock_feed_${pair}_$stage $x $root_y $net $next
+    set net $next
+    incr stage
+  }
+  set next [odb::dbNet_create $block clock_feed_${pair}_$stage]
+  $next setSigType CLOCK
+  feed_buffer $repeater_master clock_feed_${pair}_$stage $pin_x $pin_y $net $next
+  foreach iterm $pins { $iterm connect $next }
+  dict set feed_nets $pair $next
+  dict set feed_places $pair [list $pin_x $pin_y [expr {$stage + 1}]]
+}
+estimate_parasitics -placement
+
+# Spine delay at the root
+# The outer feeds reach their pins later than the balance wants, so the spine tree
+# gets delay stages at its root until no pair is clocked too late. Port budgets
+# count from the registers' mean arrival, so the later spine costs no port timing.
+set step $::env(TOP_CLOCK_FEED_TOLERANCE_PS)
+proc worst_early {pairs} {
+  set worst 1e9
+  dict for {pair pins} $pairs {
+    set shift [lindex [feed_imbalance [lmap iterm $pins { [$iterm getInst] getName }]] 0]
+    set worst [expr {min($worst, $shift)}]
+  }
+  return $worst
+}
+set spine_loads [lmap iterm [$root_net getITerms] {
+  expr {[$iterm isInputSignal] && ![string match clock_feed_* [[$iterm getInst] getName]] ? \
+    [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+}]
+set root_delays 0
+set shift [worst_early $pairs]
+while {$shift < -$step && $root_delays < 40} {
+  insert_buffer -buffer_cell $::env(CTS_CLOCK_BUFFER) -load_pins $spine_loads \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name clock_spine_delay_$root_delays -net_name clock_spine_delay_$root_delays
+  incr root_delays
+  estimate_parasitics -placement
+  set shift [worst_early $pairs]
+}
+set total 0.0
+foreach pin $register_pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+set mean [expr {$total / [llength $register_pins]}]
+utl::info FLW 195 [format "%d delay stages at the spine's root; spine mean arrival %.1f ps at SS" \
+  $root_delays $mean]
+
+# Delay stages beside the pins
+dict for {pair pins} $pairs {
+  lassign [dict get $feed_places $pair] pin_x pin_y repeaters
+  set next [dict get $feed_nets $pair]
+  set names [lmap iterm $pins { [$iterm getInst] getName }]
+  lassign [feed_imbalance $names] shift into out_of
+  set delays 0
+  while {$shift > $step && $delays < 40} {
+    set last $next
+    set next [odb::dbNet_create $block clock_feed_${pair}_delay_$delays]
+    $next setSigType CLOCK
+    foreach iterm $pins { $iterm connect $next }
+    feed_buffer $repeater_master clock_feed_${pair}_delay_$delays $pin_x $pin_y $last $next
+    incr delays
+    estimate_parasitics -placement
+    lassign [feed_imbalance $names] shift into out_of
+  }
+  utl::info FLW 192 [format "partitions %s: %d repeaters and %d delay stages; hold slack into the pins %.1f ps, out of them %.1f ps" \
+    $names $repeaters $delays $into $out_of]
 }
 estimate_parasitics -placement
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == upp_part"] -filter "name == clk"] {
-  utl::info FLW 194 [format "%s arrival %.1f ps, its registers at %.1f ps" [get_full_name $pin] \
+  utl::info FLW 194 [format "%s arrival %.1f ps at SS, its registers at %.1f ps" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $insertion}]]
 }
 
-# Scan chains are stitched by location across leaves of the tree, so most of the hold
-# repair is on scan-in pins (1,653 of them below zero at FF before repair), more than
-# the resizer's default share of buffers allows.
+# Scan chains were stitched by location before the tree existed, across its leaves
+# and gated branches. With that order, 5,288 endpoints missed hold before repair,
+# nearly all of them scan-in pins, and the repair added 10,155 buffers to the spine.
+# Each chain now runs from its latest clock group to its earliest.
+source $::env(TOP_ROOT)/flow/common/scan.tcl
+set chains {}
+for {set k 0} {$k < $::env(TOP_SCAN_CHAINS)} {incr k} { lappend chains [expr {$::env(TOP_SCAN_FIRST) + $k}] }
+scan_restitch_by_clock $chains
+estimate_parasitics -placement
+report_worst_slack -min
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -16,50 +16,102 @@ TOP_LOGS = $(TOP_OUT)/orfs/logs/asap7/upp_top/base
 TOP_SYNTH_V = $(TOP_OUT)/synth.v
 TOP_PLACED_ODB = $(TOP_OUT)/placed.odb
 
-.PHONY: top-synth top-floorplan top-place
+# Stage stamps
+# A stage runs again only when the hash of its inputs changes, and each stage's
+# hash covers the one before, so a changed hook redoes its stage and every later
+# one whatever the files' dates.
+TOP_STAMPS = $(TOP_OUT)/stamps
+PART_VIEWS ?= $(abspath build/upp_part)
+TOP_HOOKS = $(abspath $(TOP_DIR))
+TOP_RTL_FILES = $(foreach name,upp_pkg upp_clock_gate upp_reset_stage upp_bf_skid upp_cp_steer upp_eg_merge upp_top,$(abspath rtl/$(name).sv))
+TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) \
+  $(abspath constraints/upp_top_flow.sdc flow/synth/synth.tcl) $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/top.mk \
+  $(PART_VIEWS)/upp_part.lef $(PART_VIEWS)/upp_part_slow.lib $(PART_VIEWS)/upp_part_fast.lib
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(abspath flow/common/scan.tcl flow/common/netlist_edit.tcl) \
+  $(addprefix $(TOP_HOOKS)/, floorplan.tcl geometry.tcl outline.tcl pins.tcl pdn.tcl post_pdn.tcl \
+    tapcell.tcl regions.tcl scan_swap.tcl bump_pins.tcl)
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha \
+  $(addprefix $(TOP_HOOKS)/, port_buffers.tcl post_global_place.tcl scan_stitch.tcl scan_enable_tree.tcl \
+    release_regions.tcl check_channels.tcl)
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha $(abspath flow/common/scan.tcl) \
+  $(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl)
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_final_report.tcl $(wildcard $(PART_VIEWS)/upp_part.gds)
 
-top-synth:
+define top_hash
+	@mkdir -p $(@D)
+	@{ echo '$(PART_VIEWS) $(NUM_CORES)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "upp_top: $(basename $(@F)) inputs changed"; fi
+endef
+
+.PHONY: top-hash
+$(TOP_STAMPS)/synth.sha: top-hash
+	$(call top_hash,$(TOP_SYNTH_INPUTS))
+$(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.sha top-hash
+	$(call top_hash,$(TOP_FLOORPLAN_INPUTS))
+$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha top-hash
+	$(call top_hash,$(TOP_PLACE_INPUTS))
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha top-hash
+	$(call top_hash,$(TOP_CTS_INPUTS))
+$(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha top-hash
+	$(call top_hash,$(TOP_ROUTE_INPUTS))
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.sha top-hash
+	$(call top_hash,$(TOP_FINAL_INPUTS))
+
+TOP_CTS_ODB = $(TOP_OUT)/cts.odb
+TOP_GRT_ODB = $(TOP_OUT)/grt.odb
+TOP_ROUTED_ODB = $(TOP_OUT)/routed.odb
+TOP_FINAL_ODB = $(TOP_OUT)/final.odb
+TOP_FINAL_GDS = $(TOP_OUT)/final.gds
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+
+$(TOP_SYNTH_V): $(TOP_STAMPS)/synth.sha
+	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_OUT)/synth.odb
 
-top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+$(TOP_OUT)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(TOP_SYNTH_V)
+	$(TOP_ORFS) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_OUT)/floorplan.odb
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_OUT)/floorplan.sdc
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
+$(TOP_PLACED_ODB): $(TOP_STAMPS)/place.sha $(TOP_OUT)/floorplan.odb
+	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_OUT)/global.odb
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_OUT)/placed.sdc
 	$(MAKE) --no-print-directory -f $(TOP_DIR)/top.mk top-check
 
 # Clock tree, routing and the final stage with the partition GDS merged
-TOP_CTS_ODB = $(TOP_OUT)/cts.odb
-TOP_GRT_ODB = $(TOP_OUT)/grt.odb
-TOP_ROUTED_ODB = $(TOP_OUT)/routed.odb
-TOP_FINAL_ODB = $(TOP_OUT)/final.odb
-TOP_FINAL_GDS = $(TOP_OUT)/final.gds
-.PHONY: top-cts top-grt top-route top-final
-
-top-cts:
-	$(TOP_ORFS) cts
+$(TOP_CTS_ODB): $(TOP_STAMPS)/cts.sha $(TOP_PLACED_ODB)
+	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_ODB)
 
-top-grt: top-cts
-	$(TOP_ORFS) grt
+# Global routing alone first, so that congestion and slack can be judged there
+$(TOP_GRT_ODB): $(TOP_STAMPS)/route.sha $(TOP_CTS_ODB)
+	$(TOP_ORFS) do-grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_ODB)
 
-top-route: top-grt
-	$(TOP_ORFS) route
+$(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTED_ODB)
 
-top-final: top-route
-	$(TOP_ORFS) finish
+$(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ROUTED_ODB)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+
+top-synth: $(TOP_SYNTH_V)
+top-floorplan: $(TOP_OUT)/floorplan.odb
+top-place: $(TOP_PLACED_ODB)
+top-cts: $(TOP_CTS_ODB)
+top-grt: $(TOP_GRT_ODB)
+top-route: $(TOP_ROUTED_ODB)
+top-final: $(TOP_FINAL_GDS)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open supplies on the
 # placed top, in the flow's SDC and in each sign-off mode
