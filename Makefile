@@ -10,6 +10,9 @@ export TMPDIR := /tmp
 
 include flow/upp_part/part.mk
 include flow/upp_top/top.mk
+include flow/common/check_layout.mk
+include tests/coverage/coverage.mk
+include flow/common/flat_timing.mk
 
 .PHONY: all handoff check check-model check-cases bench-part bench-top early model signoff clean
 
@@ -19,7 +22,7 @@ all: handoff
 handoff: part-views
 
 # checks that CI runs on every landing
-check: check-model check-cases xcheck bench-part bench-top part-place floorplan-check scan-clock-check early
+check: check-model check-cases xcheck coverage bench-part bench-top part-place floorplan-check scan-clock-check early
 
 check-model:
 	$(PYTHON) -m pytest -q model
@@ -83,3 +86,44 @@ scan-clock-check: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
 .PHONY: xcheck
 xcheck:
 	bash tests/fourstate/run.sh $(BUILD)/fourstate
+
+# Scan shift simulation through every chain of each level's netlist, from the latest
+# layout database of each level; the top's blocks are the partition's netlist
+latest_odb = $(firstword $(shell ls -t $(1) 2>/dev/null))
+SCAN_THREADS ?= 4
+SCAN_PART_ODB ?= $(call latest_odb,$(PART_PLACED_ODB) $(PART_CTS_ODB) $(PART_GRT_ODB) $(PART_ROUTED_ODB) $(PART_FINAL_ODB))
+SCAN_TOP_ODB ?= $(call latest_odb,$(TOP_PLACED_ODB) $(TOP_CTS_ODB) $(TOP_GRT_ODB) $(TOP_ROUTED_ODB) $(TOP_FINAL_ODB))
+
+.PHONY: scan-sim scan-sim-part scan-sim-top
+scan-sim: scan-sim-part scan-sim-top
+
+scan-sim-part:
+	. $(UPP_PART_WORK)/flow_vars.sh && timeout 900 $(PYTHON) tests/scan/scan_shift.py --level part \
+	  --odb "$(SCAN_PART_ODB)" --out $(BUILD)/scan/part --threads $(SCAN_THREADS)
+
+scan-sim-top:
+	. $(UPP_PART_WORK)/flow_vars.sh && timeout 1800 $(PYTHON) tests/scan/scan_shift.py --level top \
+	  --odb "$(SCAN_TOP_ODB)" --part-odb "$(SCAN_PART_ODB)" --out $(BUILD)/scan/top \
+	  --threads $(SCAN_THREADS)
+
+# Power at the burst, peak, idle and quarter-load workloads at SS, from each level's
+# latest database, with the final SPEF once there is one
+POWER_THREADS ?= 4
+POWER_PART_ODB ?= $(SCAN_PART_ODB)
+POWER_PART_SPEF ?= $(if $(filter $(PART_FINAL_ODB),$(POWER_PART_ODB)),$(UPP_PART_RESULTS)/6_final.spef)
+POWER_TOP_ODB ?= $(SCAN_TOP_ODB)
+POWER_TOP_SPEF ?= $(if $(filter $(TOP_FINAL_ODB),$(POWER_TOP_ODB)),$(TOP_RESULTS)/6_final.spef)
+
+.PHONY: power-report power-report-part power-report-top
+power-report: power-report-part power-report-top
+
+power-report-part:
+	. $(UPP_PART_WORK)/flow_vars.sh && timeout 7200 $(PYTHON) scripts/power/power_report.py --level part \
+	  --odb "$(POWER_PART_ODB)" $(if $(POWER_PART_SPEF),--spef $(POWER_PART_SPEF)) \
+	  --out $(BUILD)/power/part --threads $(POWER_THREADS)
+
+power-report-top:
+	. $(UPP_PART_WORK)/flow_vars.sh && timeout 14400 $(PYTHON) scripts/power/power_report.py --level top \
+	  --odb "$(POWER_TOP_ODB)" $(if $(POWER_TOP_SPEF),--spef $(POWER_TOP_SPEF)) \
+	  --part-odb "$(POWER_PART_ODB)" $(if $(POWER_PART_SPEF),--part-spef $(POWER_PART_SPEF)) \
+	  --out $(BUILD)/power/top --threads $(POWER_THREADS)

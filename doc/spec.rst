@@ -402,8 +402,9 @@ ports are on the south edge, west to east: ``bf`` in lane order, ``cp``,
 ``clk`` and ``rst_n``, ``eg``, and scan.
 
 The outline comes from the first placement, not from synthesis. Utilization
-counts cells, taps and macros over the core. The core is 37,626 um2, so 53%
-is 19,942 um2, of which the SRAMs take 11,236 and the cells and taps 8,706.
+counts cells, taps and macros over the core. The die is 37,626 um2 and the
+core 36,742 um2 (272.16 x 135.0 um), so 53% is 19,473 um2, of which the SRAMs
+take 11,236 and the cells and taps 8,237.
 The first placement read 49.5%, and the clock tree, repair and the SRAM hold
 buffers add 8 to 24% of cell area after it, which brings the final layout to
 between 52% and 55%. The partition routes on M1 to M6, with M5 and M6 straps

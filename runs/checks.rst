@@ -49,3 +49,55 @@ fail. The bad inputs were made in scratch copies and are not committed.
    * - top channel widths (``flow/upp_top/floorplan.tcl``)
      - the channel limit tightened to 11.96 um
      - the flow stopped on the 11.97 um spine
+   * - scan shift simulation (``tests/scan/scan_shift.py``)
+     - the placed partition's netlist with the SI pins of two flops on chains
+       8 and 10 exchanged; the same netlist with one flop's SE tied low
+     - ``upp_part chain 8: ends on scan_out[10]`` and
+       ``SCAN FAIL chain 8 shift 664: scan_out 1, expected 0``; for the tied
+       SE the trace passed and the shift failed with
+       ``SCAN FAIL chain 6 shift 683: scan_out 1, expected 0``
+   * - power report (``scripts/power/power_report.py``)
+     - the idle case with its window marks turned into waits, the idle case
+       with no cycle between its marks, and the idle run at a 2 ns clock
+       against the 1 ns of the SDC (``+cases`` and ``+period_ns`` given
+       with ``--bench-args``)
+     - ``FAIL idle: 0 lines 'FIGURE window_start_ns' in the bench's log``,
+       ``FAIL idle: window 16 to 16 ns is too short to measure`` and
+       ``FAIL idle: clk toggled 8000 times in 8000 cycles``
+   * - Vt mix and clock gating on the final layout
+       (``flow/common/check_layout.tcl``)
+     - a copy of the routed partition with every ``_R`` cell that has an
+       SLVT twin swapped to it (33,916 cells) and the loads of all 98 clock
+       gates moved onto the gates' clock inputs
+     - ``check_layout: FAIL slvt: 75.0% of cells (44874 of 59809), 51.8% of
+       cell area (4134 of 7979 um2) (limit 32% of cells)`` and
+       ``check_layout: FAIL clock_gating: 0.0% of registers (0 of 8205)
+       behind 0 clock gates; 8205 from the clock port, 0 from other cells, 0
+       open (limit at least 90%)``
+   * - partition utilization and aspect on the final layout
+       (``flow/common/check_layout.tcl``)
+     - a copy of the routed partition with the die widened to 300 um and
+       5,000 ``BUFx2`` cells removed
+     - ``check_layout: FAIL utilization: 51.76% (cells 7614, taps 167, 8
+       macros 11236, over the core 36742 um2) (limit 53% +- 1)`` and
+       ``check_layout: FAIL aspect: die 300.000 x 137.160 um, 2.187:1 (core
+       2.016:1) (limit 2.0:1 +- 1%)``
+   * - top channels on the layout (``flow/common/check_layout.tcl``)
+     - a copy of the placed top with ``u_part0`` moved 0.54 um and
+       ``u_part3`` 2.7 um north
+     - ``check_layout: FAIL channels_between: 10 channels, widest 12.420 um
+       (u_part0-u_part1)`` and ``check_layout: FAIL channels_edge: 12 edge
+       channels, widest 12.150 um to the die edge (u_part3 south)``
+   * - inputs of ``flow/common/check_layout.tcl``
+     - the top's final database before it was built, and the partition with
+       the SRAM's Liberty file alone
+     - ``check_layout: FAIL inputs: build/upp_top/final.odb cannot be read``
+       and ``check_layout: FAIL clock_gating: cannot be computed: no buffers
+       or inverters in CHECK_LIBS``
+   * - line and branch coverage (``tests/coverage/run.py``)
+     - the bar raised to 99.9%; the top's ``run05.dat`` deleted; an extra
+       run cut short at 2,000 cycles; an exclusion that matches nothing
+     - ``FAILED below the bar of 99.9%``, ``coverage: FAIL: upp_top: missing
+       coverage files build/coverage/upp_top/run05.dat``, ``FAILED run13
+       (+test=burst +max_cycles=2000): no BENCH PASS`` and ``exclusion
+       rtl/upp_top.sv | 10-20 matches no point``
