@@ -161,7 +161,7 @@ $(PART_ROUTED_ODB): $(PART_GRT_ODB)
 
 # Hold repair on the routed database, against its extracted parasitics. Its first
 # run did not converge in detailed routing (1,764 violations, mostly M1 and M2
-# spacing, after 64 iterations), so the final stage does not use it yet.
+# spacing, in its last 59 iterations), so the final stage does not use it yet.
 $(PART_ECO_ODB): $(UPP_PART_STAMPS)/eco.sha $(PART_ROUTED_ODB)
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

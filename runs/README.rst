@@ -1,0 +1,84 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the flow's
+figures (SS and FF in one session, estimated wires before routing), not
+sign-off's, unless the row says otherwise. Each record beside this table has
+the cause, the fix and the report lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 12 10 10 12
+
+   * - record
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - upp_part_synth_1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,839 cells
+   * - upp_part_place_1
+     - detailed placement
+     - +29.8 ps
+     - 0
+     - not repaired
+     - 
+     - 
+     - 49.5% utilization
+   * - upp_part_grt_1, run 2
+     - global route
+     - +21.0 ps
+     - 0
+     - +8.8 ps (FF)
+     - 0
+     - 
+     - 52.8%
+   * - upp_part_route_1
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - upp_part_final_1
+     - GDS and views
+     - +27.4 ps
+     - 0
+     - -30.7 ps, 256 endpoints
+     - 
+     - 0 (router)
+     - 52.75%, 65,552 cells
+   * - upp_part_final_1, hold ECO
+     - ECO route, stopped
+     - 
+     - 
+     - +0.1 ps (repair)
+     - 
+     - 1,764
+     - 
+   * - upp_top_route_1, stand-in partition
+     - detailed route, iteration 1
+     - -178 ps
+     - -11.5 ns
+     - -40 ps
+     - 0
+     - 7,151 (iteration 0)
+     - 
+   * - upp_top_cts_2, real partition views
+     - global route
+     - -113 ps
+     - -4.2 ns
+     - -68 ps (not repaired again)
+     - 0
+     - 
+     - 2,919 hold buffers

@@ -1,0 +1,52 @@
+upp_part sign-off, run 1
+========================
+
+``signoff run signoff/upp_part.toml --only timing`` and then the layout checks
+without the decks, on the partition's final database and GDS of
+runs/upp_part_final_1.rst (no hold ECO), 2 threads each. The full run with all
+groups has not been made yet.
+
+Timing
+------
+
+::
+
+    PASS  electrical   13 of 13 items passed, 338 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    FAIL  slack        30 of 36 items passed, 341 s
+            fail hold/func/SS: -0.007855 ns (at least 0), u_writer.a_data[77]$_DFF_P_/QN to u_writer.g_mouth[1].mouth_data[77]$_DFF_P_/D; 7 of 17611 endpoints miss, by 0.02201 ns in all
+            fail hold/func/TT: -0.020304 ns (at least 0), ... 41 of 17611 endpoints miss, by 0.3045 ns in all
+            fail hold/func/FF: -0.029176 ns (at least 0), ... 175 of 17611 endpoints miss, by 1.527 ns in all
+            (shift mode alike)
+    PASS  corners      11 of 11 items passed, 341 s
+    FAIL  clocks       7 of 10 items passed, 872 s
+            fail port_skew/func/SS/core_clk: 0.051472 ns (at most 0.05), u_writer.a_data[95]$_DFF_P_/CLK at 0.4644, mean 0.5159; 1 of 540 port registers over
+            fail slew/func/TT: 77.13 ps (at most 60), u_grid.rd_done_half[3]$_DFF_P_/CLK; 6 of 8205 pins over
+            fail slew/shift/TT: 77.13 ps (at most 60), u_grid.rd_done_half[3]$_DFF_P_/CLK; 6 of 8205 pins over
+    PASS  sdc          20 of 20 items passed, 872 s
+    figures: period_ns=1 setup_slack_ns=0.027358 hold_slack_ns=-0.029176 timed_endpoints=35611 exceptions=3 excepted_endpoints=0
+
+Setup is met at every corner in both modes, with 27 ps to spare. Hold misses
+at every corner, worst at FF, on the writer's mouth registers, whose clock
+branch comes up to 150 ps after the registers that feed them. The flow's own
+final report gave -30.7 ps against sign-off's -29.2 ps at FF, so the flow reads
+hold close enough to repair against. The clock slew and port skew misses are
+six register clock pins on long routed leaf nets and one port register on an
+early branch.
+
+Both misses stand in signoff/pending. The ECO of runs/upp_part_final_1.rst
+repairs all three kinds, and is waiting for a detailed route that converges.
+
+Layout
+------
+
+Placement and grid passed; antenna is not applicable (the kit has no antenna
+rules)::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  grid         7 of 7 items passed, 93 s
+
+Routing, macros, power and IR drop were still running when this record was
+written, and DRC, LVS, the function and logic groups have not run on this
+layout.
