@@ -1,8 +1,8 @@
 upp_part sign-off, run 1
 ========================
 
-``signoff run signoff/upp_part.toml --only timing`` and then the layout checks
-without the decks, on the partition's final database and GDS of
+``signoff run signoff/upp_part.toml --only timing`` and ``--only
+placement,macros,grid,routing,antenna,power,ir``, on the partition's final database and GDS of
 runs/upp_part_final_1.rst (no hold ECO), 2 threads each. The full run with all
 groups has not been made yet.
 
@@ -40,13 +40,23 @@ repairs all three kinds, and is waiting for a detailed route that converges.
 Layout
 ------
 
-Placement and grid passed; antenna is not applicable (the kit has no antenna
-rules)::
+Placement, grid, macros, routing and power passed, and IR drop failed;
+antenna is not applicable (the kit has no antenna rules)::
 
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 34 s
     PASS  grid         7 of 7 items passed, 93 s
+    PASS  macros       7 of 7 items passed, 397 s
+    PASS  routing      6 of 6 items passed, 734 s
+    PASS  power        3 of 3 items passed, 793 s
+    FAIL  ir           0 of 2 items passed, 886 s
+            fail drop/VSS: 0.52143 % (at most 0.5), 3.29 mV at clkbuf_1_0__f_u_writer.u_unit_gate.gated_clk_regs (94.608, 84.78)
+            fail drop/VDD: 0.62984 % (at most 0.5), 3.97 mV at clkbuf_1_0__f_u_writer.u_unit_gate.gated_clk_regs (94.608, 84.51)
+    figures: die_area_um2=37626 core_area_um2=36742 cell_area_um2=7978.6 wire_length_um=4.0901e+05 power_mw=47.34
 
-Routing, macros, power and IR drop were still running when this record was
-written, and DRC, LVS, the function and logic groups have not run on this
-layout.
+Power is 47.3 mW on the peak workload at SS, SRAMs included. The worst drop is
+at a clock buffer in an SRAM channel, about 4 um from the nearest M5 strap,
+against the partition's share of 0.5% of the 3% budget. The ECO's move of such
+buffers beside the straps is meant for this, and also waits for its route.
+
+DRC, LVS and the function and logic groups have not run on this layout.
