@@ -19,7 +19,21 @@ include flow/common/flat_timing.mk
 all: handoff
 
 # hand-off views of every level
-handoff: part-views
+handoff: part-views top-views
+
+# Both levels from the checkout to GDS, each level's full sign-off run, and the
+# project's own checks of the targets that sign-off does not measure. Every step
+# runs (make -k), and the target fails if any of them fails.
+SIGNOFF_STEPS = signoff-part signoff-top xcheck coverage layout-check flat-timing scan-sim power-report
+signoff: handoff
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+
+.PHONY: signoff-part signoff-top
+signoff-part: part-views
+	signoff run signoff/upp_part.toml -j $(THREADS) --out $(BUILD)/signoff/upp_part
+
+signoff-top: top-views part-views
+	signoff run signoff/upp_top.toml -j $(THREADS) --out $(BUILD)/signoff/upp_top
 
 # checks that CI runs on every landing
 check: check-model check-cases xcheck coverage bench-part bench-top part-place floorplan-check scan-clock-check early
@@ -87,12 +101,13 @@ scan-clock-check: $(PART_PLACED_ODB) $(UPP_PART_WORK)/flow_vars.sh
 xcheck:
 	bash tests/fourstate/run.sh $(BUILD)/fourstate
 
-# Scan shift simulation through every chain of each level's netlist, from the latest
-# layout database of each level; the top's blocks are the partition's netlist
-latest_odb = $(firstword $(shell ls -t $(1) 2>/dev/null))
+# Scan shift simulation through every chain of each level's netlist, from the
+# furthest stage's database that each level has; the top's blocks are the
+# partition's netlist
+furthest_odb = $(firstword $(wildcard $(1)))
 SCAN_THREADS ?= 4
-SCAN_PART_ODB ?= $(call latest_odb,$(PART_PLACED_ODB) $(PART_CTS_ODB) $(PART_GRT_ODB) $(PART_ROUTED_ODB) $(PART_FINAL_ODB))
-SCAN_TOP_ODB ?= $(call latest_odb,$(TOP_PLACED_ODB) $(TOP_CTS_ODB) $(TOP_GRT_ODB) $(TOP_ROUTED_ODB) $(TOP_FINAL_ODB))
+SCAN_PART_ODB ?= $(call furthest_odb,$(PART_FINAL_ODB) $(PART_ROUTED_ODB) $(PART_GRT_ODB) $(PART_CTS_ODB) $(PART_PLACED_ODB))
+SCAN_TOP_ODB ?= $(call furthest_odb,$(TOP_FINAL_ODB) $(TOP_ROUTED_ODB) $(TOP_GRT_ODB) $(TOP_CTS_ODB) $(TOP_PLACED_ODB))
 
 .PHONY: scan-sim scan-sim-part scan-sim-top
 scan-sim: scan-sim-part scan-sim-top
@@ -107,7 +122,7 @@ scan-sim-top:
 	  --threads $(SCAN_THREADS)
 
 # Power at the burst, peak, idle and quarter-load workloads at SS, from each level's
-# latest database, with the final SPEF once there is one
+# furthest database, with the final SPEF once there is one
 POWER_THREADS ?= 4
 POWER_PART_ODB ?= $(SCAN_PART_ODB)
 POWER_PART_SPEF ?= $(if $(filter $(PART_FINAL_ODB),$(POWER_PART_ODB)),$(UPP_PART_RESULTS)/6_final.spef)

@@ -42,6 +42,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan, joins the clock gates' test enables to scan_en and stitches the chains after global placement; the RTL ties scan_out low"
 
+# Descriptor and configuration bits that only the top reads or that carry zeros
+# (Interface, "Packet layouts"): a descriptor's bits 22 to 0 are zero, and the
+# partition's registers take configuration value bits 7 to 0 only (ROUND_MODE bit 0,
+# AGE_LIMIT bits 7 to 0); bits 93 to 91 steer the word at the top (carrier and
+# layer bit 3, or broadcast and partition number) before it reaches a partition.
+[[allow]]
+what = "unread_input"
+names = ["cp_data[8]", "cp_data[9]", "cp_data[10]", "cp_data[11]", "cp_data[12]", "cp_data[13]", "cp_data[14]", "cp_data[15]", "cp_data[16]", "cp_data[17]", "cp_data[18]", "cp_data[19]", "cp_data[20]", "cp_data[21]", "cp_data[22]", "cp_data[91]", "cp_data[92]", "cp_data[93]"]
+reason = "cp_data bits 22 to 8 are zero in a descriptor and unused configuration value bits, and bits 93 to 91 are the top's steering fields (Interface, Packet layouts)"
+
 [power]
 workload = "test=peak"
 from_ns = "window_start_ns"

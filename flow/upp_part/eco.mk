@@ -10,3 +10,7 @@ export PORT_ECO_PS   = 40
 # Clock buffers stand within this distance of an M5 strap.
 export STRAP_LAYER        = M5
 export STRAP_DISTANCE_UM  = 3.0
+
+# The clock repairs (slew buffers, port-register stage, buffer moves) are off: in
+# the first ECO their rebuilt clock nets did not route (see eco.tcl).
+export ECO_CLOCK_REPAIR = 0

@@ -32,105 +32,114 @@ global_route -start_incremental
 set clock_buffer [lindex [get_lib_cells */$::env(CTS_CLOCK_BUFFER)] 0]
 set dbu [$block getDbUnitsPerMicron]
 
-# Register clock pins over the slew limit
-# Routed leaf nets can run longer than the tree builder planned. The registers on
-# such a net that see more than CLOCK_SLEW_PS at the slow corner get a buffer at
-# their own centre.
-set slow_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] > $::env(CLOCK_SLEW_PS)} {
-    dict lappend slow_pins [get_nets -of_objects $pin] $pin
-  }
-}
-set index 0
-dict for {net pins} $slow_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-    -location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]] \
-    -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_$index
-  incr index
-}
-utl::info FLW 9602 "[llength [concat {*}[dict values $slow_pins]]] register clock pins over $::env(CLOCK_SLEW_PS) ps on $index nets."
-
-# Port registers ahead of the mean arrival
-# A register on a port path more than PORT_ECO_PS ahead of the mean arrival at
-# the slow corner gets one more clock stage beside its net's driver.
-set register_clocks [lmap pin [all_registers -clock_pins] {
-  expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] ? [continue] : $pin}
-}]
-set registers {}
-foreach pin $register_clocks { dict set registers [get_full_name [get_cells -of_objects $pin]] $pin }
-set port_clocks {}
-set inputs [lmap port [all_inputs -no_clocks] {
-  expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}
-}]
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
-  if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
-  if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
-}
-set total 0.0
-foreach pin $register_clocks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-set mean [expr {$total / [llength $register_clocks]}]
-set index 0
-foreach pin [dict values $port_clocks] {
-  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-  if {$offset >= -$::env(PORT_ECO_PS)} { continue }
-  set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  lassign [$driver getAvgXY] found x y
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_port_clock_$index -net_name eco_port_clock_$index
-  utl::info FLW 9603 [format "%s was %.1f ps ahead of the mean arrival; one more stage." [get_full_name $pin] [expr {-$offset}]]
-  incr index
-}
-
-# Clock buffers beside the straps
-# Rows in the SRAM channels end up to 4.6 um from the nearest M5 strap, and a
-# clock buffer at such a row end read 0.63% of static drop at sign-off. A clock
-# buffer farther than STRAP_DISTANCE_UM from the nearest strap that its row
-# reaches moves beside that strap, and the legalizer finds it a site.
-set straps {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach wire [$swire getWires] {
-    if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::env(STRAP_LAYER)} {
-      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
-    }
-  }
-}
-set limit [expr {round($::env(STRAP_DISTANCE_UM) * $dbu)}]
+# Clock repairs
+# ECO_CLOCK_REPAIR = 1 adds the slew buffers, the port-register stage and the
+# clock-buffer moves below. In the first ECO they rebuilt clock nets that carry
+# the tree's double-spacing rule, and detailed routing stopped at 1,593 spacing
+# violations between those nets and the M1 and M2 rails.
 set moved {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(CTS_CLOCK_BUFFER)} { continue }
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set row_box ""
-  foreach row [$block getRows] {
-    set bounds [$row getBBox]
-    if {[$bounds yMin] <= [$box yMin] && [$box yMin] < [$bounds yMax]
-        && [$bounds xMin] <= $centre && $centre <= [$bounds xMax]} {
-      set row_box $bounds
+if {$::env(ECO_CLOCK_REPAIR)} {
+  # Register clock pins over the slew limit
+  # Routed leaf nets can run longer than the tree builder planned. The registers on
+  # such a net that see more than CLOCK_SLEW_PS at the slow corner get a buffer at
+  # their own centre.
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::env(CLOCK_SLEW_PS)} {
+      dict lappend slow_pins [get_nets -of_objects $pin] $pin
     }
   }
-  if {$row_box eq ""} { continue }
-  set reachable [lmap x $straps { expr {$x >= [$row_box xMin] && $x <= [$row_box xMax] ? $x : [continue]} }]
-  set nearest [lindex [lsort -integer -index 0 [lmap x $reachable { list [expr {abs($x - $centre)}] $x }]] 0]
-  if {$nearest eq "" || [lindex $nearest 0] <= $limit} { continue }
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + [lindex $nearest 1] - $centre}] $y
-  lappend moved $inst
-  utl::info FLW 9604 [format "%s moves %.1f um to the strap at x %.2f um." [$inst getName] \
-    [expr {double([lindex $nearest 1] - $centre) / $dbu}] [expr {double([lindex $nearest 1]) / $dbu}]]
+  set index 0
+  dict for {net pins} $slow_pins {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
+      -location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]] \
+      -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_$index
+    incr index
+  }
+  utl::info FLW 9602 "[llength [concat {*}[dict values $slow_pins]]] register clock pins over $::env(CLOCK_SLEW_PS) ps on $index nets."
+
+  # Port registers ahead of the mean arrival
+  # A register on a port path more than PORT_ECO_PS ahead of the mean arrival at
+  # the slow corner gets one more clock stage beside its net's driver.
+  set register_clocks [lmap pin [all_registers -clock_pins] {
+    expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] ? [continue] : $pin}
+  }]
+  set registers {}
+  foreach pin $register_clocks { dict set registers [get_full_name [get_cells -of_objects $pin]] $pin }
+  set port_clocks {}
+  set inputs [lmap port [all_inputs -no_clocks] {
+    expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}
+  }]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
+    if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
+    if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
+  }
+  set total 0.0
+  foreach pin $register_clocks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  set mean [expr {$total / [llength $register_clocks]}]
+  set index 0
+  foreach pin [dict values $port_clocks] {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset >= -$::env(PORT_ECO_PS)} { continue }
+    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_clock_$index -net_name eco_port_clock_$index
+    utl::info FLW 9603 [format "%s was %.1f ps ahead of the mean arrival; one more stage." [get_full_name $pin] [expr {-$offset}]]
+    incr index
+  }
+
+  # Clock buffers beside the straps
+  # Rows in the SRAM channels end up to 4.6 um from the nearest M5 strap, and a
+  # clock buffer at such a row end read 0.63% of static drop at sign-off. A clock
+  # buffer farther than STRAP_DISTANCE_UM from the nearest strap that its row
+  # reaches moves beside that strap, and the legalizer finds it a site.
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $::env(STRAP_LAYER)} {
+        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  set limit [expr {round($::env(STRAP_DISTANCE_UM) * $dbu)}]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CTS_CLOCK_BUFFER)} { continue }
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row_box ""
+    foreach row [$block getRows] {
+      set bounds [$row getBBox]
+      if {[$bounds yMin] <= [$box yMin] && [$box yMin] < [$bounds yMax]
+          && [$bounds xMin] <= $centre && $centre <= [$bounds xMax]} {
+        set row_box $bounds
+      }
+    }
+    if {$row_box eq ""} { continue }
+    set reachable [lmap x $straps { expr {$x >= [$row_box xMin] && $x <= [$row_box xMax] ? $x : [continue]} }]
+    set nearest [lindex [lsort -integer -index 0 [lmap x $reachable { list [expr {abs($x - $centre)}] $x }]] 0]
+    if {$nearest eq "" || [lindex $nearest 0] <= $limit} { continue }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [lindex $nearest 1] - $centre}] $y
+    lappend moved $inst
+    utl::info FLW 9604 [format "%s moves %.1f um to the strap at x %.2f um." [$inst getName] \
+      [expr {double([lindex $nearest 1] - $centre) / $dbu}] [expr {double([lindex $nearest 1]) / $dbu}]]
+  }
+
 }
 
 # Hold repair

@@ -113,7 +113,7 @@ PART_ECO_ODB    = $(UPP_PART_RESULTS)/5_4_eco.odb
 PART_FINAL_ODB  = $(UPP_PART_RESULTS)/6_final.odb
 PART_FINAL_GDS  = $(UPP_PART_RESULTS)/6_final.gds
 PART_VIEW_CORNERS = slow typical fast
-PART_VIEWS = $(addprefix $(UPP_PART_WORK)/upp_part, .lef .gds .v .spef _func.sdc _shift.sdc) \
+PART_VIEW_FILES = $(addprefix $(UPP_PART_WORK)/upp_part, .lef .gds .v .spef _func.sdc _shift.sdc) \
   $(foreach corner,$(PART_VIEW_CORNERS),$(UPP_PART_WORK)/upp_part_$(corner).lib)
 
 UPP_PART_CTS_INPUTS = $(UPP_PART_STAMPS)/place.sha \
@@ -125,7 +125,7 @@ UPP_PART_ECO_INPUTS = $(UPP_PART_STAMPS)/route.sha \
 UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/route.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, final.mk post_final_report.tcl)
 UPP_PART_VIEWS_INPUTS = $(UPP_PART_STAMPS)/final.sha \
-  $(addprefix $(UPP_PART_ROOT)/, flow/upp_part/abstract_lef.tcl flow/upp_part/timing_view.tcl \
+  $(addprefix $(UPP_PART_ROOT)/, flow/common/abstract_lef.tcl flow/common/timing_view.tcl \
     constraints/upp_part_views.sdc constraints/upp_part_func.sdc constraints/upp_part_shift.sdc)
 
 # The ECO runs outside the stock stages, so its settings come in here.
@@ -159,9 +159,11 @@ $(PART_GRT_ODB): $(UPP_PART_STAMPS)/route.sha $(PART_CTS_ODB)
 $(PART_ROUTED_ODB): $(PART_GRT_ODB)
 	$(UPP_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold repair on the routed database, against its extracted parasitics. Its first
-# run did not converge in detailed routing (1,764 violations, mostly M1 and M2
-# spacing, in its last 59 iterations), so the final stage does not use it yet.
+# Hold repair on the routed database, against its extracted parasitics. Neither
+# run converged in detailed routing: with the clock repairs on it stopped at
+# 1,764 violations, and without them it stood at 796 after two iterations and
+# lost pin access on the scan enable net (runs/upp_part_eco_1.rst). The final
+# stage therefore starts from the routed database.
 $(PART_ECO_ODB): $(UPP_PART_STAMPS)/eco.sha $(PART_ROUTED_ODB)
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -174,14 +176,14 @@ $(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_ROUTED_ODB)
 $(UPP_PART_WORK)/upp_part.lef: $(UPP_PART_STAMPS)/views.sha $(PART_FINAL_GDS) $(UPP_PART_WORK)/flow_vars.sh
 	cd $(UPP_PART_ROOT) && . $(UPP_PART_WORK)/flow_vars.sh && \
 	  VIEW_ODB=$(PART_FINAL_ODB) VIEW_OUT=$@ \
-	  timeout 900 $(UPP_PART_OPENROAD) -no_init -exit flow/upp_part/abstract_lef.tcl > $(UPP_PART_LOGS)/7_abstract_lef.log 2>&1
+	  timeout 900 $(UPP_PART_OPENROAD) -no_init -exit flow/common/abstract_lef.tcl > $(UPP_PART_LOGS)/7_abstract_lef.log 2>&1
 
 $(UPP_PART_WORK)/upp_part_%.lib: $(UPP_PART_STAMPS)/views.sha $(PART_FINAL_GDS) $(UPP_PART_WORK)/flow_vars.sh
 	cd $(UPP_PART_ROOT) && . $(UPP_PART_WORK)/flow_vars.sh && \
-	  VIEW_CORNER=$* VIEW_LIBS="$${$(UPP_PART_VIEW_LIBS_$*)} $${ADDITIONAL_LIBS}" \
+	  VIEW_CELL=upp_part VIEW_CORNER=$* VIEW_LIBS="$${$(UPP_PART_VIEW_LIBS_$*)} $${ADDITIONAL_LIBS}" \
 	  VIEW_ODB=$(PART_FINAL_ODB) VIEW_SPEF=$(UPP_PART_RESULTS)/6_final.spef \
 	  VIEW_SDC=constraints/upp_part_views.sdc VIEW_OUT=$@ \
-	  timeout 900 $(UPP_PART_OPENROAD) -no_init -exit flow/upp_part/timing_view.tcl > $(UPP_PART_LOGS)/7_view_$*.log 2>&1
+	  timeout 900 $(UPP_PART_OPENROAD) -no_init -exit flow/common/timing_view.tcl > $(UPP_PART_LOGS)/7_view_$*.log 2>&1
 
 $(UPP_PART_WORK)/upp_part.gds: $(PART_FINAL_GDS)
 	cp $< $@
@@ -197,7 +199,7 @@ part-grt: $(PART_GRT_ODB)
 part-route: $(PART_ROUTED_ODB)
 part-eco: $(PART_ECO_ODB)
 part-final: $(PART_FINAL_GDS)
-part-views: $(PART_VIEWS)
+part-views: $(PART_VIEW_FILES)
 
 # Layout picture of the final GDS for the README and the run records
 $(UPP_PART_ROOT)/runs/upp_part_layout.png: $(PART_FINAL_GDS) $(UPP_PART_ROOT)/flow/upp_part/layout_image.py

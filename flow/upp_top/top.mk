@@ -45,7 +45,8 @@ define top_hash
 endef
 
 .PHONY: top-hash
-$(TOP_STAMPS)/synth.sha: top-hash
+# The partition's views come first; from its own build, part.mk makes them.
+$(TOP_STAMPS)/synth.sha: top-hash $(PART_VIEWS)/upp_part.lef $(PART_VIEWS)/upp_part_slow.lib $(PART_VIEWS)/upp_part_fast.lib
 	$(call top_hash,$(TOP_SYNTH_INPUTS))
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.sha top-hash
 	$(call top_hash,$(TOP_FLOORPLAN_INPUTS))
@@ -104,6 +105,43 @@ $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ROUTED_ODB)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
+
+# Hand-off views of the top, each timing view in an openroad session of its own;
+# the partitions inside are read from their views of the same corner
+TOP_VIEW_CORNERS = slow typical fast
+TOP_VIEWS = $(addprefix $(TOP_OUT)/upp_top, .lef .gds .v .spef _func.sdc _shift.sdc) \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_OUT)/upp_top_$(corner).lib)
+TOP_VIEW_LIBS_slow    = WC_NLDM_LIB_FILES
+TOP_VIEW_LIBS_typical = TC_NLDM_LIB_FILES
+TOP_VIEW_LIBS_fast    = BC_NLDM_LIB_FILES
+TOP_VARS_SH = $(TOP_OUT)/orfs/objects/asap7/upp_top/base/vars.sh
+
+$(TOP_VARS_SH):
+	$(TOP_ORFS) vars
+
+$(TOP_OUT)/upp_top.lef: $(TOP_FINAL_GDS) $(TOP_VARS_SH) flow/common/abstract_lef.tcl
+	. $(TOP_VARS_SH) && VIEW_ODB=$(TOP_FINAL_ODB) VIEW_OUT=$@ \
+	  timeout 900 openroad -no_init -exit flow/common/abstract_lef.tcl > $(TOP_LOGS)/7_abstract_lef.log 2>&1
+
+$(TOP_OUT)/upp_top_%.lib: $(TOP_FINAL_GDS) $(TOP_VARS_SH) flow/common/timing_view.tcl constraints/upp_top_views.sdc
+	. $(TOP_VARS_SH) && VIEW_CELL=upp_top VIEW_CORNER=$* \
+	  VIEW_LIBS="$${$(TOP_VIEW_LIBS_$*)} $(PART_VIEWS)/upp_part_$*.lib" \
+	  VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SPEF=$(TOP_OUT)/final.spef \
+	  VIEW_SDC=constraints/upp_top_views.sdc VIEW_OUT=$@ \
+	  timeout 1800 openroad -no_init -exit flow/common/timing_view.tcl > $(TOP_LOGS)/7_view_$*.log 2>&1
+
+$(TOP_OUT)/upp_top.gds: $(TOP_FINAL_GDS)
+	cp $< $@
+$(TOP_OUT)/upp_top.v: $(TOP_FINAL_GDS)
+	cp $(TOP_OUT)/final.v $@
+$(TOP_OUT)/upp_top.spef: $(TOP_FINAL_GDS)
+	cp $(TOP_OUT)/final.spef $@
+$(TOP_OUT)/upp_top_%.sdc: constraints/upp_top_%.sdc $(TOP_FINAL_GDS)
+	cp $< $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
 
 top-synth: $(TOP_SYNTH_V)
 top-floorplan: $(TOP_OUT)/floorplan.odb
