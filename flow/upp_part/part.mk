@@ -202,9 +202,10 @@ part-final: $(PART_FINAL_GDS)
 part-views: $(PART_VIEW_FILES)
 
 # Layout picture of the final GDS for the README and the run records
-$(UPP_PART_ROOT)/runs/upp_part_layout.png: $(PART_FINAL_GDS) $(UPP_PART_ROOT)/flow/upp_part/layout_image.py
+$(UPP_PART_ROOT)/runs/upp_part_layout.png: $(PART_FINAL_GDS) $(UPP_PART_ROOT)/flow/common/layout_image.py
 	cd $(UPP_PART_ROOT) && timeout 600 klayout -zz -rd gds=$(PART_FINAL_GDS) \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -r flow/upp_part/layout_image.py
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd size=900x450 \
+	  -rd layers=20,30,40,50,60 -r flow/common/layout_image.py
 
 .PHONY: part-image
 part-image: $(UPP_PART_ROOT)/runs/upp_part_layout.png

@@ -19,8 +19,10 @@ PART_VIEWS ?= $(TOP_ROOT)/build/upp_part
 export ADDITIONAL_LEFS = $(PART_VIEWS)/upp_part.lef
 export ADDITIONAL_LIBS = $(PART_VIEWS)/upp_part_slow.lib
 export ADDITIONAL_GDS = $(wildcard $(PART_VIEWS)/upp_part.gds)
-# A stand-in partition has no layout, and the GDS then keeps an empty cell for it.
-export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,upp_part)
+# The kit's SRAMs have no layout, inside the partition's GDS as in the partition's
+# own merge; a stand-in partition has none either, and the GDS then keeps an
+# empty cell for each.
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|upp_part)
 
 # Corners and cells
 # Synthesis maps at SS. Every stage after it times SS and FF together, each with the

@@ -143,6 +143,16 @@ $(TOP_OUT)/upp_top_%.sdc: constraints/upp_top_%.sdc $(TOP_FINAL_GDS)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 
+# Layout picture of the final GDS for the README and the run records: signal
+# layers M2 to M7, without the M8 and M9 supply straps
+runs/upp_top_layout.png: $(TOP_FINAL_GDS) flow/common/layout_image.py
+	timeout 900 klayout -zz -rd gds=$(TOP_FINAL_GDS) \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd size=1150x305 \
+	  -rd layers=20,30,40,50,60,70 -r flow/common/layout_image.py
+
+.PHONY: top-image
+top-image: runs/upp_top_layout.png
+
 top-synth: $(TOP_SYNTH_V)
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-place: $(TOP_PLACED_ODB)
