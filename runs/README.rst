@@ -58,14 +58,30 @@ the cause, the fix and the report lines.
      - 
      - 0 (router)
      - 52.75%, 65,552 cells
-   * - upp_part_final_1, hold ECO
-     - ECO route, stopped
+   * - upp_part_eco_1, run 1 (hold and clock repairs)
+     - ECO route, did not converge
      - 
      - 
      - +0.1 ps (repair)
      - 
      - 1,764
+     - 1,036 cells added
+   * - upp_part_eco_1, run 2 (hold only)
+     - ECO route, stopped at iteration 2
      - 
+     - 
+     - +10.0 ps (repair, with its 10 ps margin)
+     - 
+     - 796 (iteration 1)
+     - 596 cells added
+   * - upp_part_signoff_2 (sign-off, every group)
+     - OPEN
+     - +27.4 ps
+     - 0
+     - -29.2 ps FF, 175 endpoints
+     - 
+     - 0 (drc passes)
+     - 52.75%
    * - upp_top_route_1, stand-in partition
      - detailed route, iteration 1
      - -178 ps
@@ -82,3 +98,27 @@ the cause, the fix and the report lines.
      - 0
      - 
      - 2,919 hold buffers
+   * - upp_top_route_2
+     - GDS and views
+     - -178.1 ps
+     - -4.46 ns
+     - not repaired after the tree
+     - 0
+     - 0 (router)
+     - 682,320 um of wire
+   * - upp_top_signoff_1 (sign-off, every group)
+     - FAIL
+     - -184.5 ps SS
+     - -4.06 ns (98 endpoints)
+     - -83.2 ps SS, 3,142 endpoints at FF
+     - 
+     - see the record
+     - 
+   * - flat_timing_1 (both levels, sign-off SDC)
+     - timing only
+     - -294.5 ps SS
+     - -15.6 ns
+     - -94.0 ps FF
+     - 
+     - 
+     - 
