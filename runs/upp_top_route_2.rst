@@ -59,9 +59,18 @@ runs/upp_top_signoff_1.rst and runs/flat_timing_1.rst.
 Diagnosis
 ---------
 
-The long input wires and the slew misses come from repair that ran only on
-placement-estimated wires: after global routing the top's hook reports slack
-and repairs nothing. The next run repairs slew, capacitance and then setup
-and hold in the global-route hook, on global-route parasitics, before
-detailed routing. Where the beamformer's port buffers stand against their
-skid registers was not measured in this pass.
+A probe on the clock-tree database (``report_check_types -max_slew
+-max_capacitance`` with placement-estimated wires, in a scratch script that
+was not committed) already finds 231 violators, among them::
+
+    u_cp_steer.part_valid[0]$_SDFF_PN0_/D  320.00  987.29 -667.29 (VIOLATED)
+    scan_out_102_buffer/A                 320.00  619.81 -299.81 (VIOLATED)
+    clock_feed_0_0/A                      320.00  555.78 -235.78 (VIOLATED)
+
+So the slew misses come from the top's own clock-tree hook
+(``flow/upp_top/post_cts.tcl``), which adds the partition feeds, the spine
+delay stages and the restitched scan chains after the flow's last design
+repair and before its timing repair, and repairs no slew or capacitance
+after them. The next run puts ``repair_design`` after those edits, repairs
+again on global-route parasitics before detailed routing, and then repairs
+hold, which is left unrepaired on these wires.
