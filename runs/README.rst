@@ -122,3 +122,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - 
+   * - power_1 (both levels, four workloads)
+     - power only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 13.7% to 14.1% of burst cells
