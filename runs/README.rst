@@ -130,3 +130,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - idle 13.7% to 14.1% of burst cells
+   * - upp_top_cts_3 (trial, not committed)
+     - global route
+     - -203.3 ps
+     - -6.29 ns
+     - -154.0 ps
+     - 0
+     - 
+     - 

@@ -18,3 +18,22 @@ upp_part,setup_slack_ns,0.027358
 upp_part,synth_cells,47651
 upp_part,timed_endpoints,35611
 upp_part,wire_length_um,409007
+upp_top,bench_dense_re_per_kcycle,3974
+upp_top,bench_first_payload_cycles,20
+upp_top,bench_peak_re_per_kcycle,3975
+upp_top,bench_short_section_re_per_kcycle,2500
+upp_top,bench_sparse_min_re_per_kcycle,3033
+upp_top,bench_window_end_ns,5028
+upp_top,bench_window_start_ns,1732
+upp_top,cell_area_um2,4118.78
+upp_top,core_area_um2,350108
+upp_top,die_area_um2,350728
+upp_top,excepted_endpoints,0
+upp_top,exceptions,3
+upp_top,hold_slack_ns,-0.083231
+upp_top,period_ns,1
+upp_top,power_mw,397.302
+upp_top,setup_slack_ns,-0.184479
+upp_top,synth_cells,17453
+upp_top,timed_endpoints,31088
+upp_top,wire_length_um,682320
