@@ -45,8 +45,9 @@ repair leaves clock nets alone.
 
 The hold misses moved to the last pair's pins: at ``u_part7/scan_in[8]`` the
 required time rose from 665.7 to 1,125.8 ps, so that pair's clock now reaches
-its pins about 460 ps later at global route than at the tree. The feeds are
-balanced by their own procedure before the repair, and nothing stops the
-repair from buffering or resizing on their paths afterwards. The next attempt
+its pins about 460 ps later at global route than at the tree. Where that
+delay came from was not traced in this trial; the feeds are balanced by their
+own procedure before the repair, and nothing keeps the later repairs off
+their paths. The next attempt
 keeps the feed and spine nets out of the repair (dont_touch), gives the clock
 port a repeater at the pin, and repairs again at global route.
