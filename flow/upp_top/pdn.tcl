@@ -28,10 +28,13 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -starts
   -pitch [format %.3f $m7_pitch] \
   -offset [top_offset [expr {$m7_centre - ($m7_width + $m7_spacing) / 2 - $core_x}] $m7_pitch]
 
-# M8 and M9 straps alternate every tenth of a bump pitch, VDD a quarter stripe pitch below
-# (or west of) each bump row (column), so two straps of each net pass under every bump
+# M8 and M9 straps alternate every sixteenth of a bump pitch, VDD a quarter stripe pitch
+# below (or west of) each bump row (column), so two straps of each net pass under every
+# bump. These layers set most of the top's drop: halving their resistance took it from
+# 3.2% to 2.2%, and halving M7's from 3.2% to 3.0%. Straps stay under 1.805 um, above
+# which the kit asks for two cuts within 1.705 um of every via.
 set upper_width $::env(TOP_UPPER_STRAP_WIDTH)
-set upper_pitch [expr {$::env(TOP_BUMP_PITCH_UM) / 5.0}]
+set upper_pitch [expr {double($::env(TOP_BUMP_PITCH_UM)) / $::env(TOP_UPPER_STRAPS_PER_BUMP)}]
 set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
 lassign [lindex [top_bumps $geometry] 0] net bump_x bump_y
 add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_spacing -starts_with POWER \
