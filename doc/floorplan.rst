@@ -190,11 +190,12 @@ Power grid
        column gap and side margin; joined to the rails by via stacks and to
        the partitions' M6 pins where they cross
    * - M8
-     - 1.6 um straps
-     - VDD and VSS alternating every 5 um, VDD 2.5 um below each bump row
+     - 1.8 um straps
+     - VDD and VSS alternating every 3.125 um, VDD 1.5625 um below each bump row
    * - M9
-     - 1.6 um straps
-     - VDD and VSS alternating every 5 um, VDD 2.5 um west of each bump column
+     - 1.8 um straps
+     - VDD and VSS alternating every 3.125 um, VDD 1.5625 um west of each bump
+       column
 
 The V6 cuts between M6 and M7 and in the M2 to M7 stacks use a pitch of
 0.078 um, and the V8 cuts between M8 and M9 a pitch of 0.114 um, because the
@@ -231,21 +232,37 @@ Clock tree
 
 ``clk`` enters at the south centre, and the tree is built over the spine's
 registers and the 33 clock gates, with M5 standing for the tree's wires. A
-partition's own registers are clocked its insertion delay after its clock pin,
-so the pin must be reached that much earlier than the spine registers. The
-tree builder can do that from the ``max_clock_tree_path`` of the pin in the
-Liberty view, but it then balanced the clock gates to the partitions' early
-arrival as well, and the gated registers came 210 ps ahead of the ungated ones.
-The partitions therefore leave the clock net while the tree is built. Each then
-joins the net of the tree buffer whose arrival is nearest the spine registers'
-mean less the insertion delay from the partition's slow view, counting 1 ps for
-each um between that buffer and the pin.
+partition's own registers are clocked its insertion delay after its clock pin
+(566 ps at SS in the partition's slow view), so the pin must be reached that
+much earlier than the spine registers. The tree builder puts the partitions on
+one macro tree with the clock gates and balances them all to one arrival, and
+the gated registers then came 210 ps ahead of the ungated ones. The partitions
+therefore leave the clock net while the tree is built, and the flow's own
+script (``post_cts.tcl``) finishes the tree in this order:
 
-With the stand-in's 300 ps the spine registers' mean arrival at SS was 781 ps
-and the partition pins were reached at 504 to 571 ps, which puts the partitions'
-registers 23 to 90 ps after the spine mean. The SDC is read again after the
-tree, so that the port delays count from the mean arrival, and timing is
-repaired then at SS and FF together.
+1. A clock gate whose registers come more than 25 ps after the spine's mean
+   arrival moves up the tree one buffer at a time. The tree builder's delay
+   stages had put one skid bank's 150 registers 72 ps late, which failed the
+   port skew limit. Buffers left without loads are removed.
+2. A leaf net whose registers see more than 45 ps of slew at SS is split along
+   the spine into groups of at most 8 loads within 20 um, each with its own
+   buffer. The register tree's last stages drove up to 23 registers spread
+   over 100 um, at 120 to 240 ps of slew.
+3. Each pair of partitions gets its own feed from the clock port: BUFx12
+   repeaters every 60 um along the spine and one beside the pins. The spine
+   tree gets delay stages at its root until no pair is clocked later than the
+   hold balance below wants, and each pair then gets delay stages beside its
+   pins until the worst hold slacks into and out of its pins differ by less
+   than 10 ps. Port budgets count from the spine registers' mean arrival, so
+   the delay at the root costs no port timing.
+4. The top's ten scan chains are stitched again from their latest clock group
+   to their earliest.
+
+The SDC is read again after the tree, so that the port delays count from the
+mean arrival, and timing is repaired at SS and FF together, without hold margin.
+Slew, capacitance, setup and hold are repaired again on the global routes, with
+10 ps of hold margin. The clock nets are held from that repair, so that the
+partition feeds keep the arrivals that the tree step balanced.
 
 Bumps
 -----
@@ -258,12 +275,12 @@ and a bump's nearest neighbours of the same net are 70.7 um away on the
 diagonals.
 
 A bump is taken as a 16 um square. Because the M9 straps alternate every
-5 um and sit 2.5 um either side of each bump column, two straps of each net
-pass under every bump, whichever its net. Each bump is fed on its own net's
-straps under its footprint, at points 4 um apart along each strap, which
-gives 528 VDD and 528 VSS feed points. These are sign-off's power sources,
-and the same strap pieces are the top's VDD and VSS pins (264 pins on M9).
-The list is generated from the bump pitch, the die and the M9 straps of the
+3.125 um and sit 1.5625 um either side of each bump column, two or three straps
+of each net pass under every bump, whichever its net. Each bump is fed on its
+own net's straps under its footprint, at points 4 um apart along each strap,
+which gives 792 VDD and 792 VSS feed points. These are sign-off's power
+sources, and the same strap pieces are the top's VDD and VSS pins (396 pins on
+M9). The list is generated from the bump pitch, the die and the M9 straps of the
 floorplan database, and the generator stops if any bump has no strap of its
 net under it.
 

@@ -67,7 +67,8 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export TOP_M7_STRAP_WIDTH = 0.544
 export TOP_M7_STRAP_SPACING = 1.0
 export TOP_M7_PAIRS_PER_COLUMN = 24
-export TOP_UPPER_STRAP_WIDTH = 1.6
+export TOP_UPPER_STRAP_WIDTH = 1.8
+export TOP_UPPER_STRAPS_PER_BUMP = 8
 export TOP_BUMP_PITCH_UM = 50
 export TOP_BUMP_SIZE_UM = 16
 export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
@@ -114,6 +115,13 @@ export CTS_WIRE_LAYER = M5
 export TOP_CLOCK_FEED_SPACING_UM = 60
 export TOP_CLOCK_FEED_TOLERANCE_PS = 10
 export CTS_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Own trims after the tree: a clock gate whose registers come later than this after
+# the mean moves up the tree; leaf nets over this slew at SS on placement estimates
+# are split into groups of this many loads within this span.
+export TOP_GATE_TRIM_PS = 25
+export TOP_LEAF_SLEW_PS = 45
+export TOP_LEAF_SINKS = 8
+export TOP_LEAF_SPAN_UM = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_CLOCK_BUFFER)
 
 # Timing repair after the tree
@@ -122,17 +130,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_CLO
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_TIMING_SDC = $(TOP_ROOT)/constraints/upp_top_flow.sdc
-export SETUP_SLACK_MARGIN = 0
-# Sign-off's hold bar at the top is 0. The margin for flat timing across both levels is
-# kept inside the partition.
+# Margins for the change from estimated to routed wires. Hold is repaired after the
+# tree without margin: a margin of 10 ps there took 5,549 hold buffers (2,919
+# without), and global routing then overflowed at a partition's pins.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 0
 
 # Routing
 # Global routing stops on any overflow, so detailed routing never starts from a
-# congested database. Timing is repaired after the tree, not again at global routing.
+# congested database. Slew, capacitance, setup and hold are repaired again on the
+# global routes: repaired on placement estimates alone, the routed top had 527 slew
+# misses and 184 ps of setup to find on the port wires.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl

@@ -17,6 +17,133 @@ foreach pin $register_pins {
 set mean [expr {$total / [llength $register_pins]}]
 utl::info FLW 191 [format "%d spine registers, mean clock arrival %.1f ps" [llength $register_pins] $mean]
 
+# Registers below a clock net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} { continue }
+    set master [[$load getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set next [[[$load getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} { lappend sinks {*}[clock_sinks $next] }
+    } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend sinks [get_pins [[$load getInst] getName]/CLK]
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
+}
+
+# Late gated branches
+# The tree builder's delay stages ahead of a clock gate can put the gate's registers
+# well after the mean (one skid bank came 72 ps late, and its port registers failed
+# the port skew limit). Such a gate moves up the tree, one buffer at a time, while its
+# registers stay more than TOP_GATE_TRIM_PS after the mean and the move does not put
+# them further before it.
+set trim $::env(TOP_GATE_TRIM_PS)
+set left {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set clock [$inst findITerm CLK]
+  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+  if {![llength $sinks]} { continue }
+  set offset [expr {[mean_arrival $sinks] - $mean}]
+  set hops 0
+  while {$offset > $trim && $hops < 6} {
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
+    set here [$clock getNet]
+    set up [[[$driver getInst] findITerm A] getNet]
+    $clock connect $up
+    estimate_parasitics -placement
+    set moved [expr {[mean_arrival $sinks] - $mean}]
+    if {$moved < -$offset} {
+      $clock connect $here
+      estimate_parasitics -placement
+      break
+    }
+    lappend left [$here getName]
+    set offset $moved
+    incr hops
+  }
+  if {$hops} {
+    utl::info FLW 197 [format "%s moves up %d buffers; its %d registers now %.1f ps from the mean" \
+      [$inst getName] $hops [llength $sinks] $offset]
+  }
+}
+
+# Delay stages that a moved gate leaves without loads go
+set unloaded 0
+foreach name $left {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} { break }
+    set up [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr unloaded
+    set net $up
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 199 "$unloaded clock buffers without loads removed"
+
+# Slow leaf nets
+# Some of the tree's last stages drive registers spread along the spine (up to 23
+# over 100 um), with 120 to 240 ps of slew at SS. The loads of such a net are split
+# along x into groups of at most TOP_LEAF_SINKS within TOP_LEAF_SPAN_UM, and each
+# group gets its own buffer at its centre, so every register on the net sees one
+# more stage.
+set leaf_nets {}
+foreach pin $register_pins {
+  if {[get_property $pin slew_max] > $::env(TOP_LEAF_SLEW_PS)} {
+    set net [get_nets -of_objects $pin]
+    dict set leaf_nets [get_full_name $net] $net
+  }
+}
+set leaf_buffers 0
+dict for {name net} $leaf_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $x $y $pin]
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $loads] {
+    if {[llength $group] && ([llength $group] >= $::env(TOP_LEAF_SINKS) \
+        || [lindex $load 0] - [lindex $group 0 0] > $::env(TOP_LEAF_SPAN_UM) * $dbu)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $::env(CTS_CLOCK_BUFFER) -load_pins [lmap load $group { lindex $load 2 }] \
+      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+      -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_$leaf_buffers
+    [[sta::sta_to_db_pin [lindex $group 0 2]] getNet] setSigType CLOCK
+    incr leaf_buffers
+  }
+}
+estimate_parasitics -placement
+set mean [mean_arrival $register_pins]
+utl::info FLW 198 [format "%d slow leaf nets split with %d buffers; spine mean arrival %.1f ps" \
+  [dict size $leaf_nets] $leaf_buffers $mean]
+
 # A partition's insertion delay is the max_clock_tree_path of its clock pin in the
 # slow Liberty view. Without one the partition is taken to have none.
 set insertion 0.0

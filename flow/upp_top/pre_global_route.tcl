@@ -26,3 +26,26 @@ proc ::global_route {args} {
   $master setType BLOCK
   return -options $options $result
 }
+
+# Clock nets stay as built
+# The repairs after global routing must not buffer the partitions' own feeds, whose
+# arrivals the tree step balanced.
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+utl::info FLW 196 "$clock_nets clock nets held from repair"
+
+# Setup alone is repaired on the global routes
+# The partitions' inputs ask for up to 233 ps of hold after their clock pins at FF
+# (their insertion delay less a short path to the input registers). On the global
+# routes 4,516 endpoints then missed hold, worst -110.6 ps, and the repair placed
+# 1,560 buffers in its first 11 minutes for a sixth of the total miss. Those misses
+# belong in the partitions' input budgets, so only setup is repaired here.
+rename ::repair_timing_helper ::top_stock_repair_timing_helper
+proc ::repair_timing_helper {args} {
+  ::top_stock_repair_timing_helper -setup {*}$args
+}
