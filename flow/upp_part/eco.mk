@@ -11,6 +11,13 @@ export PORT_ECO_PS   = 40
 export STRAP_LAYER        = M5
 export STRAP_DISTANCE_UM  = 3.0
 
-# The clock repairs (slew buffers, port-register stage, buffer moves) are off: in
-# the first ECO their rebuilt clock nets did not route (see eco.tcl).
-export ECO_CLOCK_REPAIR = 0
+# Clock repairs (slew buffers, port-register stage, buffer moves). Their rebuilt
+# nets take the default routing rule (see eco.tcl).
+export ECO_CLOCK_REPAIR = 1
+
+# Hold margin on the routed database. Flat timing across both levels read hold
+# inside a block 4 to 6 ps worse than the block alone.
+export ECO_HOLD_MARGIN_PS = 6
+
+# Free sites on each side of every added cell
+export ECO_PADDING_SITES = 1

@@ -143,7 +143,16 @@ if {$::env(ECO_CLOCK_REPAIR)} {
 }
 
 # Hold repair
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Added cells get a site of room on each side. Packed against locked neighbours,
+# their pins lost access and detailed routing stalled near them.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+set added [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]} }]
+utl::info FLW 9606 "[llength $added] cells added by the repairs."
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -165,27 +174,53 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # The tree's double-spacing rule on a rebuilt clock net gave 1,593 spacing
+  # violations against the M1 and M2 rails in the first ECO, so these nets take
+  # the default rule.
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
   incr rebuilt
 }
 utl::info FLW 9601 "$rebuilt nets to route again."
 global_route -end_incremental
 
-# The router can stop on a pin that lost its access points, on a net the repair
-# never touched (DRT-1231). That net's wires go too, and the route runs again.
+# The router can stop on a pin that lost its access points, on a net that the repair
+# never touched (DRT-1231). In two runs the same two scan pins lost them, and routing
+# those nets again alone stopped at the same pins. Such a cell moves to free sites
+# nearby, its nets are routed again, and the route starts over.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} { break }
   set stuck [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || ![llength $stuck]} { error $message }
+  if {$attempt == 4 || ![llength $stuck]} { error $message }
+  set cells {}
   foreach {line name} $stuck {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    utl::info FLW 9605 "Routing [$net getName] again for $name."
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    dict set cells [$inst getName] $inst
+    utl::info FLW 9605 "[$inst getName] moves for $name."
   }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [dict keys $cells]] \
+    -left [expr {2 * $::env(ECO_PADDING_SITES)}] -right [expr {2 * $::env(ECO_PADDING_SITES)}]
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
 }
 
 # Fill and supplies
