@@ -138,3 +138,51 @@ the cause, the fix and the report lines.
      - 0
      - 
      - 
+   * - upp_part_eco_2, run 3 (default rules, padding, 6 ps margin)
+     - ECO route, stopped after a restart
+     - 
+     - 
+     - 
+     - 
+     - 764 (iteration 1)
+     - 589 hold buffers
+   * - upp_part_eco_2, run 4 (stuck cells move)
+     - ECO route, stopped for memory in iteration 2
+     - 
+     - 
+     - 
+     - 
+     - 764 (iteration 1)
+     - 589 hold buffers
+   * - upp_top_cts_4 (clock trims, repair on global routes)
+     - global route
+     - -184.0 ps
+     - -3.16 ns
+     - -135.5 ps (setup alone repaired)
+     - 0
+     - 
+     - 2,111 hold buffers
+   * - upp_top_route_3
+     - GDS and views
+     - -227.5 ps
+     - -6.66 ns
+     - 
+     - 0
+     - 0 (router)
+     - 654,451 um of wire
+   * - upp_top_ir_1 (grid sensitivity, not sign-off)
+     - analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.19% to 1.83% by layer
+   * - flat_timing_2 (both levels, sign-off SDC)
+     - timing only
+     - -152.7 ps SS
+     - -6.74 ns
+     - -132.9 ps FF
+     - 
+     - 
+     - 
