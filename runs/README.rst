@@ -147,7 +147,7 @@ the cause, the fix and the report lines.
      - 764 (iteration 1)
      - 589 hold buffers
    * - upp_part_eco_2, run 4 (stuck cells move)
-     - ECO route, stopped for memory in iteration 2
+     - ECO route, stopped for memory (four starts)
      - 
      - 
      - 
@@ -186,3 +186,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - 
+   * - upp_top_signoff_2 (sign-off, every group)
+     - FAIL (record); slack, electrical, clocks, ir open
+     - -71.8 ps SS (register); -238.6 ps (scan outputs)
+     - -0.81 ns (30 endpoints)
+     - -134.6 ps SS, 3,324 endpoints at FF
+     - 
+     - 0 (drc passes)
+     - drop 2.02%

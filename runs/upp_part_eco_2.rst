@@ -53,3 +53,10 @@ to run.
 
 The partition's final stage still starts from the routed database, and its
 hold, clock and IR items stay open as in runs/upp_part_signoff_2.rst.
+
+Three more starts of run 4's script were stopped before the stuck pins: one
+on 3 threads, which still held 24 GB, was stopped to keep memory for the top's
+router, and two on 8 threads were killed by the kernel for want of memory (dmesg: "Out of memory: Killed process", 26.5 and 21.6 GB resident), while the
+top's sign-off and power runs were going. The partition's router needs about
+25 GB whatever its thread count, so the ECO must run while nothing else large
+does.
