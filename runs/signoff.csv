@@ -30,10 +30,10 @@ upp_top,core_area_um2,350108
 upp_top,die_area_um2,350728
 upp_top,excepted_endpoints,0
 upp_top,exceptions,3
-upp_top,hold_slack_ns,-0.083231
+upp_top,hold_slack_ns,-0.134567
 upp_top,period_ns,1
 upp_top,power_mw,397.302
-upp_top,setup_slack_ns,-0.184479
+upp_top,setup_slack_ns,-0.238547
 upp_top,synth_cells,17453
 upp_top,timed_endpoints,31088
-upp_top,wire_length_um,682320
+upp_top,wire_length_um,654451
