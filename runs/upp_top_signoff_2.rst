@@ -84,3 +84,9 @@ partition's own run is open.
   every load of a slow net, and whether these registers are behind one was
   not traced.
 - Drop: runs/upp_top_ir_1.rst.
+
+The project's own checks on this top: ``make power-report-top`` passes (idle
+cells 13.9% of burst cells, quarter load 29.5% of burst; burst 263.6 mW, peak
+399.2 mW at SS with the SRAM estimates), ``make scan-sim-top`` passes (106
+chains, 71,812 scan flops), and ``make layout-check-top`` passes (SLVT 0%,
+97.1% of registers behind clock gates, channels at most 11.880 um).
