@@ -20,12 +20,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets, 500 ps on each side of the partition boundary
+# Hold budgets: an input may change 50 ps before the mean clock arrival, and an
+# output must hold 25 ps after it. The partition's views then ask that much less
+# hold at their inputs and give that much more clock-to-output at their outputs,
+# which the top's paths into and out of a partition share with the partition's
+# clock feed (at FF the first top missed hold into the partitions by up to
+# 135 ps). Sign-off's modes keep their own budgets.
 set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min -50 $inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -25 [all_outputs]
 
 # Scan enable
 # scan_en has no case analysis here, unlike in both sign-off modes. With the clock

@@ -249,7 +249,11 @@ script (``post_cts.tcl``) finishes the tree in this order:
    buffer. The register tree's last stages drove up to 23 registers spread
    over 100 um, at 120 to 240 ps of slew.
 3. Each pair of partitions gets its own feed from the clock port: BUFx12
-   repeaters every 60 um along the spine and one beside the pins. The spine
+   repeaters every 60 um up the channel from the tree's root to the spine and
+   along the spine, and one beside the pins. The first feeds stepped along x at
+   the root's height, which lies inside the lower partitions, so the legalizer
+   put their repeaters alternately in the spine and in the channels, and stage
+   nets ran up to 184 um. The spine
    tree gets delay stages at its root until no pair is clocked later than the
    hold balance below wants, and each pair then gets delay stages beside its
    pins until the worst hold slacks into and out of its pins differ by less
@@ -260,9 +264,12 @@ script (``post_cts.tcl``) finishes the tree in this order:
 
 The SDC is read again after the tree, so that the port delays count from the
 mean arrival, and timing is repaired at SS and FF together, without hold margin.
-Slew, capacitance, setup and hold are repaired again on the global routes, with
-10 ps of hold margin. The clock nets are held from that repair, so that the
-partition feeds keep the arrivals that the tree step balanced.
+Clock nets route on M5 to M7, whose resistance the tree's M5 estimate stands
+for; on the whole stack the first feeds ran mostly on M2 to M4. Slew,
+capacitance and setup are repaired again on the global routes; hold is not,
+since the misses there are into the partitions' inputs, which their hold
+budgets take. The clock nets are held from that repair, so that the partition
+feeds keep the arrivals that the tree step balanced.
 
 Bumps
 -----

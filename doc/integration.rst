@@ -13,7 +13,10 @@ OpenROAD session of its own), the final netlist, SPEF and the SDC of each
 mode. The partition's views are also the ones the top is built with. Its
 Liberty arcs are written from an SDC without a driving cell on the clock
 port, because ``write_timing_model`` would otherwise count that driver into
-every arc.
+every arc. The partition is built with hold budgets at its boundary: an input
+may change 50 ps before the partition's mean clock arrival, and an output holds
+25 ps after it, so its views ask that much less hold at the inputs and give that
+much more clock-to-output than the partition's own paths would.
 
 Clock and reset
 ---------------
@@ -56,7 +59,10 @@ Scan
 
 Every flop is a scan flop (``SDFH``), so chains invert at each flop. There are
 106 chains of at most 800 flops. Chain ``12p + k`` runs through chain ``k`` of
-``u_part(p)`` unchanged, and chains 96 to 105 are the top's own. Hold
+``u_part(p)`` unchanged, and chains 96 to 105 are the top's own. Inside a
+partition each chain covers a horizontal band of flops and ends at the east
+end of the band's southern row, near the scan ports at the east end of the
+partition's south edge. Hold
 ``scan_en`` at 1 and ``rst_n`` at 1 while shifting. The clock gates take
 ``scan_en`` on their test enable, so every gated flop shifts.
 

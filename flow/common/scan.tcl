@@ -93,15 +93,19 @@ proc scan_port_buffer {bterm name inner_net buffer_master} {
 }
 
 # Stitches the placed scan flops whose master matches flop_pattern into chains
-# first .. first+count-1 between ports scan_in[k] and scan_out[k]. The flops are
-# cut into groups of nearly equal size by x, so each chain covers a vertical
-# stripe; inside a stripe the chain runs along rows of 5.4 um, alternating east
-# and west. SDFH has only QN, so a chain inverts at every flop. Each port gets a
-# buffer at its pin, and whatever held an unused scan_out is removed.
+# first .. first+count-1 between ports scan_in[k] and scan_out[k]. With -layout
+# stripes the flops are cut into groups of nearly equal size by x, so each chain
+# covers a vertical stripe, and inside it runs along rows of 5.4 um from south to
+# north, alternating east and west. With -layout bands the groups are cut by y,
+# so each chain covers a horizontal band; it runs along the band's rows from north
+# to south and ends at the east end of its southern row, which puts every chain's
+# end near scan ports on the east end of the south edge. SDFH has only QN, so a
+# chain inverts at every flop. Each port gets a buffer at its pin, and whatever
+# held an unused scan_out is removed.
 proc scan_stitch_chains {args} {
   set options [dict merge {
     -first 0 -scan_in scan_in -scan_out scan_out -flops SDFH* -max_flops 800
-    -sync_pattern "" -buffer BUFx4_ASAP7_75t_L -row_um 5.4
+    -sync_pattern "" -buffer BUFx4_ASAP7_75t_L -row_um 5.4 -layout stripes
   } $args]
   if {![dict exists $options -count]} {
     utl::error FLW 9399 "scan_stitch_chains needs -count."
@@ -128,7 +132,11 @@ proc scan_stitch_chains {args} {
   if {$total < $count} {
     utl::error FLW 9402 "Only $total scan flops for $count chains."
   }
-  set flops [lsort -integer -index 0 $flops]
+  if {${-layout} ni {stripes bands}} {
+    utl::error FLW 9417 "scan_stitch_chains: -layout is stripes or bands, not ${-layout}."
+  }
+  set bands [expr {${-layout} eq "bands"}]
+  set flops [lsort -integer -index [expr {$bands ? 1 : 0}] $flops]
 
   set start 0
   for {set index 0} {$index < $count} {incr index} {
@@ -146,8 +154,15 @@ proc scan_stitch_chains {args} {
       dict lappend rows [expr {[lindex $flop 1] / round(${-row_um} * $dbu)}] $flop
     }
     set order {}
-    set east 1
-    foreach row [lsort -integer [dict keys $rows]] {
+    set row_keys [lsort -integer [dict keys $rows]]
+    if {$bands} {
+      # North to south, the last row eastward
+      set row_keys [lreverse $row_keys]
+      set east [expr {[llength $row_keys] % 2}]
+    } else {
+      set east 1
+    }
+    foreach row $row_keys {
       set members [lsort -integer -index 0 [dict get $rows $row]]
       if {!$east} { set members [lreverse $members] }
       lappend order {*}[lmap flop $members { lindex $flop 2 }]

@@ -21,3 +21,8 @@ export PORT_SKEW_PS       = 25
 export SRAM_CLOCK_LEAD_PS = 25
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10
+
+# Clock buffers stand within this distance of an M5 strap (flow/upp_part/straps.tcl),
+# after the tree and again in the ECO.
+export STRAP_LAYER       = M5
+export STRAP_DISTANCE_UM = 3.0

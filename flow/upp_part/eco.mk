@@ -7,10 +7,6 @@
 export CLOCK_SLEW_PS = 50
 export PORT_ECO_PS   = 40
 
-# Clock buffers stand within this distance of an M5 strap.
-export STRAP_LAYER        = M5
-export STRAP_DISTANCE_UM  = 3.0
-
 # Clock repairs (slew buffers, port-register stage, buffer moves). Their rebuilt
 # nets take the default routing rule (see eco.tcl).
 export ECO_CLOCK_REPAIR = 1

@@ -117,11 +117,11 @@ PART_VIEW_FILES = $(addprefix $(UPP_PART_WORK)/upp_part, .lef .gds .v .spef _fun
   $(foreach corner,$(PART_VIEW_CORNERS),$(UPP_PART_WORK)/upp_part_$(corner).lib)
 
 UPP_PART_CTS_INPUTS = $(UPP_PART_STAMPS)/place.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, cts.mk pre_cts.tcl post_cts.tcl)
+  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, cts.mk pre_cts.tcl post_cts.tcl straps.tcl)
 UPP_PART_ROUTE_INPUTS = $(UPP_PART_STAMPS)/cts.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, route.mk post_global_route.tcl)
+  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, route.mk pre_global_route.tcl post_global_route.tcl)
 UPP_PART_ECO_INPUTS = $(UPP_PART_STAMPS)/route.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, eco.mk eco_extract.tcl eco.tcl)
+  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, eco.mk eco_extract.tcl eco.tcl straps.tcl)
 UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/route.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, final.mk post_final_report.tcl)
 UPP_PART_VIEWS_INPUTS = $(UPP_PART_STAMPS)/final.sha \

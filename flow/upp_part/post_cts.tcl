@@ -337,6 +337,10 @@ foreach pin $port_clocks {
 }
 utl::info FLW 9514 "[expr {[llength $port_clocks] - $outside}] of [llength $port_clocks] port registers within $::env(PORT_SKEW_PS) ps of the mean arrival at both corners."
 
+# Clock buffers beside the straps, before the repair and legal placement
+source $::env(PART_ROOT)/flow/upp_part/straps.tcl
+clock_buffers_to_straps
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 source $::env(PART_TIMING_SDC)

@@ -142,6 +142,7 @@ export HOLD_SLACK_MARGIN = 0
 # global routes: repaired on placement estimates alone, the routed top had 527 slew
 # misses and 184 ps of setup to find on the port wires.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export TOP_MIN_CLOCK_ROUTING_LAYER = M5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 

@@ -160,9 +160,13 @@ if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-
 # A partition's registers must be clocked with the spine registers on its port
 # paths. The built tree has no buffer early enough near the outer columns (the
 # nearest arrivals there were 400 to 500 ps for about 200 wanted), so each pair
-# of partitions gets its own feed from the clock port: BUFx12 repeaters along the
-# spine, then delay stages beside the pins until the hold slacks into and out of
-# the pins are balanced.
+# of partitions gets its own feed from the clock port: BUFx12 repeaters every
+# TOP_CLOCK_FEED_SPACING_UM along the channel from the tree's root up to the
+# spine and along the spine to the pair's pins, then delay stages beside the pins
+# until the hold slacks into and out of the pins are balanced. The first feeds
+# stepped along x at the root's height, which lies inside the lower partitions:
+# the legalizer put their repeaters alternately in the spine and in the channels,
+# and stage nets ran up to 184 um, 143 um of it on M2 and M3.
 set repeater_master [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)]
 set spacing [expr {round($::env(TOP_CLOCK_FEED_SPACING_UM) * $dbu)}]
 set root_net [[$block findBTerm clk] getNet]
@@ -214,13 +218,22 @@ dict for {pair pins} $pairs {
   set pin_x [expr {$pin_x / [llength $pins]}]
   set pin_y [expr {$pin_y / [llength $pins]}]
   set net $root_net
-  set x $root_x
   set stage 0
-  while {abs($pin_x - $x) > $spacing} {
-    set x [expr {$x + ($pin_x > $x ? $spacing : -$spacing)}]
+  # Repeaters at every spacing along the path: up the channel at the root's x to
+  # the pins' height, then along the spine
+  set rise [expr {abs($pin_y - $root_y)}]
+  set run [expr {abs($pin_x - $root_x)}]
+  for {set distance $spacing} {$distance < $rise + $run} {incr distance $spacing} {
+    if {$distance <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + ($pin_y > $root_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($distance - $rise)}]
+      set y $pin_y
+    }
     set next [odb::dbNet_create $block clock_feed_${pair}_$stage]
     $next setSigType CLOCK
-    feed_buffer $repeater_master clock_feed_${pair}_$stage $x $root_y $net $next
+    feed_buffer $repeater_master clock_feed_${pair}_$stage $x $y $net $next
     set net $next
     incr stage
   }

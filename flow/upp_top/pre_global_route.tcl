@@ -27,6 +27,14 @@ proc ::global_route {args} {
   return -options $options $result
 }
 
+# Clock nets on M5 to M7
+# The tree and the partitions' feeds are built and balanced on wire estimates at
+# M5's resistance. Routed on the whole stack, the first feeds ran most of their
+# length on M2 to M4 and reached the partitions 25 to 50 ps later on the global
+# routes than the tree step planned. Clock nets now route on M5 to M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(TOP_MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Clock nets stay as built
 # The repairs after global routing must not buffer the partitions' own feeds, whose
 # arrivals the tree step balanced.
