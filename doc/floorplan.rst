@@ -186,14 +186,14 @@ Power grid
      - every row of the channels
    * - M7
      - 0.544 um straps, VDD and VSS 1.0 um apart
-     - a pair every 11.916 um (24 per column pitch), one pair centred in each
+     - a pair every 5.958 um (48 per column pitch), one pair centred in each
        column gap and side margin; joined to the rails by via stacks and to
        the partitions' M6 pins where they cross
    * - M8
-     - 1.8 um straps
+     - 2.0 um straps
      - VDD and VSS alternating every 3.125 um, VDD 1.5625 um below each bump row
    * - M9
-     - 1.8 um straps
+     - 2.0 um straps
      - VDD and VSS alternating every 3.125 um, VDD 1.5625 um west of each bump
        column
 
@@ -266,9 +266,8 @@ The SDC is read again after the tree, so that the port delays count from the
 mean arrival, and timing is repaired at SS and FF together, without hold margin.
 Clock nets route on M5 to M7, whose resistance the tree's M5 estimate stands
 for; on the whole stack the first feeds ran mostly on M2 to M4. Slew,
-capacitance and setup are repaired again on the global routes; hold is not,
-since the misses there are into the partitions' inputs, which their hold
-budgets take. The clock nets are held from that repair, so that the partition
+capacitance, setup and hold are repaired again on the global routes, with 10 ps
+of hold margin. The clock nets are held from that repair, so that the partition
 feeds keep the arrivals that the tree step balanced.
 
 Bumps
@@ -316,6 +315,8 @@ is shared out between the levels:
      - 2.4%
      - 15.1 mV
 
-No drop has been measured yet. The top's check needs the routed top, the
-partition's power from its own sign-off run, and the peak workload on the
-top's testbench.
+Sign-off read 3.20% on the first grid and 2.02% with 1.8 um upper straps
+(runs/upp_top_signoff_2.rst). An estimate on the second top's global routes
+put 2.0 um upper straps and 48 M7 pairs a column at 1.71%, against 1.92% for
+the grid that sign-off read at 2.02% (runs/upp_top_ir_2.rst); that grid is the
+current one.

@@ -66,8 +66,11 @@ export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export TOP_M7_STRAP_WIDTH = 0.544
 export TOP_M7_STRAP_SPACING = 1.0
-export TOP_M7_PAIRS_PER_COLUMN = 24
-export TOP_UPPER_STRAP_WIDTH = 1.8
+# An estimate of the drop on the second top's global routes (runs/upp_top_ir_2.rst)
+# read 1.92% with 24 M7 pairs a column and 1.8 um upper straps, 1.80% with either
+# 48 pairs or 2.0 um straps, and 1.71% with both.
+export TOP_M7_PAIRS_PER_COLUMN = 48
+export TOP_UPPER_STRAP_WIDTH = 2.0
 export TOP_UPPER_STRAPS_PER_BUMP = 8
 export TOP_BUMP_PITCH_UM = 50
 export TOP_BUMP_SIZE_UM = 16
@@ -143,6 +146,7 @@ export HOLD_SLACK_MARGIN = 0
 # misses and 184 ps of setup to find on the port wires.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export TOP_MIN_CLOCK_ROUTING_LAYER = M5
+export TOP_GRT_HOLD_MARGIN_PS = 10
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 

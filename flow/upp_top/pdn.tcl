@@ -31,8 +31,10 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -starts
 # M8 and M9 straps alternate every sixteenth of a bump pitch, VDD a quarter stripe pitch
 # below (or west of) each bump row (column), so two straps of each net pass under every
 # bump. These layers set most of the top's drop: halving their resistance took it from
-# 3.2% to 2.2%, and halving M7's from 3.2% to 3.0%. Straps stay under 1.805 um, above
-# which the kit asks for two cuts within 1.705 um of every via.
+# 3.2% to 2.2%, and halving M7's from 3.2% to 3.0%. Straps of 2.0 um are the kit's
+# widest, and at eight pairs a bump pitch they stand 1.125 um apart, above the 1.0 um
+# that the kit asks between wide M8 or M9 shapes. The vias onto them are arrays of
+# several cuts, as the kit asks of wires wider than 1.805 um.
 set upper_width $::env(TOP_UPPER_STRAP_WIDTH)
 set upper_pitch [expr {double($::env(TOP_BUMP_PITCH_UM)) / $::env(TOP_UPPER_STRAPS_PER_BUMP)}]
 set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]

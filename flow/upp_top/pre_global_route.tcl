@@ -47,13 +47,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 196 "$clock_nets clock nets held from repair"
 
-# Setup alone is repaired on the global routes
-# The partitions' inputs ask for up to 233 ps of hold after their clock pins at FF
-# (their insertion delay less a short path to the input registers). On the global
-# routes 4,516 endpoints then missed hold, worst -110.6 ps, and the repair placed
-# 1,560 buffers in its first 11 minutes for a sixth of the total miss. Those misses
-# belong in the partitions' input budgets, so only setup is repaired here.
-rename ::repair_timing_helper ::top_stock_repair_timing_helper
-proc ::repair_timing_helper {args} {
-  ::top_stock_repair_timing_helper -setup {*}$args
-}
+# Hold margin on the global routes
+# The repair after the tree runs without hold margin (a margin there took 5,549
+# hold buffers against 2,919 and global routing then overflowed at a partition's
+# pins). The repair on the global routes takes TOP_GRT_HOLD_MARGIN_PS for the step
+# to routed wires. With the first feeds, 4,516 endpoints missed hold there, most
+# of them at the partitions' inputs, and hold was left out of that repair; with
+# the feeds up the channel and the clock nets on M5 to M7, 1,928 endpoints missed
+# at FF on the global routes and 2 of them at partition pins (runs/upp_top_cts_5.rst).
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN_PS)
