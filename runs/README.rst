@@ -194,3 +194,35 @@ the cause, the fix and the report lines.
      - 
      - 0 (drc passes)
      - drop 2.02%
+   * - upp_top_cts_5 (trial: feeds along the channels, clock nets on M5 to M7)
+     - global route
+     - -48.1 ps
+     - -0.47 ns
+     - -62.6 ps (not repaired); 1,928 endpoints at FF, 2 at partition pins
+     - 0
+     - 
+     - 2,138 hold buffers
+   * - upp_top_ir_2 (grid estimate, not sign-off)
+     - analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.92% to 1.71% by grid
+   * - upp_part_grt_2 (run 2: scan bands, hold budgets, clocks on M4 to M6)
+     - global route
+     - -10.2 ps
+     - -0.05 ns
+     - +7.9 ps
+     - 0
+     - 
+     - 52.9%
+   * - upp_part_route_2 (run 2, sign-off every group)
+     - GDS and views; FAIL (ir's stale pending row); slack, clocks open
+     - -12.0 ps SS (sign-off)
+     - -0.05 ns (7 endpoints)
+     - -28.7 ps FF, 154 endpoints (sign-off)
+     - 
+     - 0 (drc passes)
+     - 52.88%, drop 0.42%
