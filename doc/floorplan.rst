@@ -267,8 +267,10 @@ mean arrival, and timing is repaired at SS and FF together, without hold margin.
 Clock nets route on M5 to M7, whose resistance the tree's M5 estimate stands
 for; on the whole stack the first feeds ran mostly on M2 to M4. Slew,
 capacitance, setup and hold are repaired again on the global routes, with 10 ps
-of hold margin. The clock nets are held from that repair, so that the partition
-feeds keep the arrivals that the tree step balanced.
+of hold margin and at most 1,500 iterations: in the first run with this repair
+the hold TNS stopped improving after about 1,570 while buffers kept coming. The
+clock nets are held from that repair, so that the partition feeds keep the
+arrivals that the tree step balanced.
 
 Bumps
 -----

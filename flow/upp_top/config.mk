@@ -147,6 +147,7 @@ export HOLD_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export TOP_MIN_CLOCK_ROUTING_LAYER = M5
 export TOP_GRT_HOLD_MARGIN_PS = 10
+export TOP_GRT_REPAIR_ITERATIONS = 1500
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 

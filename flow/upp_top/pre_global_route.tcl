@@ -56,3 +56,12 @@ utl::info FLW 196 "$clock_nets clock nets held from repair"
 # the feeds up the channel and the clock nets on M5 to M7, 1,928 endpoints missed
 # at FF on the global routes and 2 of them at partition pins (runs/upp_top_cts_5.rst).
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN_PS)
+
+# The repair on the global routes stops after TOP_GRT_REPAIR_ITERATIONS. In the
+# first run with this repair it took the hold TNS from -20.7 to -4.5 ns in 1,570
+# iterations, and then went on inserting buffers for 700 more iterations with the
+# TNS at -4.3 ns and the worst endpoint at -26.7 ps, unchanged.
+rename ::repair_timing_helper ::top_stock_repair_timing_helper
+proc ::repair_timing_helper {args} {
+  ::top_stock_repair_timing_helper -max_iterations $::env(TOP_GRT_REPAIR_ITERATIONS) {*}$args
+}
