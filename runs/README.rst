@@ -226,3 +226,27 @@ the cause, the fix and the report lines.
      - 
      - 0 (drc passes)
      - 52.88%, drop 0.42%
+   * - upp_part_eco_3 (hold ECO on run 2, stuck cell moved)
+     - ECO route, 754 violations after 64 iterations; not used
+     - 
+     - 
+     - 
+     - 
+     - 754
+     - 649 cells added
+   * - upp_top_cts_6 (runs 4 to 6 on the first partition views)
+     - global route, stopped in repair
+     - -47.8 ps (after the tree)
+     - -0.53 ns
+     - TNS -20.7 to -4.3 ns in the repair on the global routes
+     - 0
+     - 
+     - 1,789 hold buffers after the tree
+   * - upp_top_grt_5 (top on the partition's run 2 views)
+     - global route, repair not finished when the pass ended
+     - -45.1 ps (after the tree)
+     - -0.16 ns
+     - -57.5 ps on the global routes after 890 repair iterations (-102.4 ps before)
+     - 0
+     - 
+     - 1,299 hold buffers after the tree, 705,315 um
