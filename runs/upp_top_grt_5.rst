@@ -39,7 +39,8 @@ skid register) and a hold TNS of -75.1 ns. After 890 iterations it stood at
 Not done
 --------
 
-The repair was still running when this record was written, and the pass ended
-before it finished, so this top has no global-route database, no route and no
+The repair had printed nothing for 13 minutes after its 890th iteration
+when it was stopped at the end of this pass, so this top has databases up to
+the tree (build/upp_top_v2) but no global-route database, no route and no
 sign-off. Its hold misses on the global routes are mostly the spine's own input
 and skid registers, not the partitions' pins; their cause was not traced here.
