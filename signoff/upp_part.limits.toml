@@ -6,7 +6,8 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-# 3% per rail at 1.25 times burst power is 2.4% at burst power, shared as
+# 3% per rail at 1.25 times burst power. Sign-off reads the drop at the peak
+# workload, about 1.5 times burst power, and the levels share 2.4% of it:
 # 0.5% in the partition and 1.9% at the top.
 ir_drop_pct = 0.5
 
@@ -38,3 +39,8 @@ min = 3960
 [[goal]]
 figure = "bench_sparse_min_re_per_kcycle"
 min = 3000
+
+# Outline of the 2:1 partition at 53% utilization on its final layout
+[[goal]]
+figure = "die_area_um2"
+max = 37700

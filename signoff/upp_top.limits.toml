@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# 3% per rail at 1.25 times burst power is 2.4% at burst power, shared as
-# 1.9% at the top and 0.5% in each partition.
+# 3% per rail at 1.25 times burst power. Sign-off reads the drop at the peak
+# workload, about 1.5 times burst power, and the levels share 2.4% of it:
+# 0.5% in the partition and 1.9% at the top.
 ir_drop_pct = 1.9
 
 [routing]
@@ -87,3 +88,8 @@ min = 3000
 [[goal]]
 figure = "bench_first_payload_cycles"
 max = 20
+
+# Outline of eight partitions in two rows, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 351000
