@@ -368,9 +368,9 @@ Clocks and test
 functional mode ``func`` and as ``scan_clk`` (5.000 ns) in shift mode
 ``shift``. Every flop is a scan flop with a synchronous reset, because ASAP7
 has no scan flop with an asynchronous one. Chains hold at most 800 flops,
-balanced within 10%. A partition has 8,205 flops in 12 chains, and each
-partition chain reaches top ports unchanged. The top has 6,172 flops of its own
-in 10 more chains, so the top has 106 chains.
+balanced within 10%. A partition has 12 chains, and each reaches top ports
+unchanged. The top adds 10 chains of its own, so it has 106 (the counts are
+derived in "Physical plan", "Sizes and margins").
 
 Clock gates take ``scan_en`` on their test enable. Synthesis gates registers
 with a common enable, and each unit has a coarse gate. A coarse gate near the
@@ -388,27 +388,116 @@ The ``func`` mode holds ``scan_en`` at 0.
 Physical plan
 -------------
 
+The floorplan document ("Butterbur-UPP floorplan") gives the geometry as the
+scripts build it. This section derives the main sizes and margins and
+summarizes what was built.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The first estimate of a partition was 25,000 cells, and its limit is twice
+that. The first synthesis gave 47,839 cells (runs/upp_part_synth_1.rst), so
+the partition is almost twice the estimate and 4.3% under the limit. The
+reader path is most of the overrun. Compaction, BFP and packer hold 26,736
+cells, and their widest parts are the selection of four lanes from up to
+nineteen REs, the BFP's window of raw samples and the packer's 367-bit
+shifter. We keep
+``RE_LANES = 4``, because three lanes would cap the dense rate at 3,000 REs
+per 1,000 cycles, below the 3,960 required. The outline and the scan plan
+follow from this count and not from the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+     - limit
+     - run
+   * - partition cells
+     - first synthesis
+     - 47,839
+     - 50,000 (estimate 25,000)
+     - runs/upp_part_synth_1.rst
+   * - top cells, own logic
+     - first synthesis
+     - 17,455
+     - 28,000 (estimate 14,000)
+     - runs/upp_top_place_1.rst
+   * - partition die
+     - 2:1, 635 steps of 0.432 um by 508 rows of 0.27 um:
+       274.32 x 137.16 um
+     - 37,626 um2
+     - 37,700 um2
+     - 
+   * - partition core
+     - inset by 1.08 um: 272.16 x 135.0 um
+     - 36,742 um2
+     - 
+     - 
+   * - SRAMs
+     - 8 x 16.72 x 84 um
+     - 11,236 um2
+     - 
+     - 
+   * - cells and taps at 53%
+     - 0.53 x 36,742 less the SRAMs
+     - 8,237 um2
+     - 
+     - 
+   * - utilization
+     - cells, taps and SRAMs over the core
+     - 49.5% placed, 52.9% at global route, 52.88% final
+     - 53% +- 1
+     - runs/upp_part_place_1.rst, runs/upp_part_grt_2.rst,
+       runs/upp_part_route_2.rst
+   * - top die width
+     - 2 x 8.640 + 3 x 285.984 + 274.32
+     - 1,149.552 um
+     - 
+     - 
+   * - top die height
+     - 9.45 + 149.04 + 137.16 + 9.45
+     - 305.100 um
+     - 
+     - 
+   * - top die
+     - width x height
+     - 350,728 um2
+     - 351,000 um2
+     - 
+   * - widest channel
+     - spine, 149.04 - 137.16
+     - 11.880 um
+     - 12 um
+     - 
+
+The outline was sized from the first repaired placement, not from synthesis,
+because the clock tree, repair and the SRAMs' hold buffers add 8 to 24% of
+cell area after placement. The partition's die is 74 um2 under its goal. The
+top's is 272 um2 under its goal, and the eight partitions take 301,006 um2 of
+it (85.8%). That margin is less than one grid step of the partition: a
+partition 0.432 um wider would widen the die by 1.728 um, or 527 um2, so the
+partition's outline cannot grow without the top's goal failing.
+
+The 8,205 flops of a partition need at least eleven chains of at most 800,
+and a partition has twelve (683 or 684 flops in run 2,
+runs/upp_part_route_2.rst). The top's own 6,172 flops fill its ten chains with
+617 or 618 each.
+
 Partition
 ~~~~~~~~~
 
-The partition is a 2:1 rectangle of 274.32 x 137.16 um. The eight SRAMs
-(16.72 x 84 um each, 11,236 um2 together) stand in a row along the north edge
-as four facing pairs. Pair ``i`` holds bank ``i`` of both halves, and half 0's
-bank is mirrored so that both pin edges face a channel of about 16 um. Write
-data is registered at each channel mouth, and so is the half-selected read
-data. The logic band between the SRAMs and the pins runs west to east in
-data-flow order: writer, queue and scheduler, compaction, BFP, packer. All
-ports are on the south edge, west to east: ``bf`` in lane order, ``cp``,
-``clk`` and ``rst_n``, ``eg``, and scan.
-
-The outline comes from the first placement, not from synthesis. Utilization
-counts cells, taps and macros over the core. The die is 37,626 um2 and the
-core 36,742 um2 (272.16 x 135.0 um), so 53% is 19,473 um2, of which the SRAMs
-take 11,236 and the cells and taps 8,237.
-The first placement read 49.5%, and the clock tree, repair and the SRAM hold
-buffers add 8 to 24% of cell area after it, which brings the final layout to
-between 52% and 55%. The partition routes on M1 to M6, with M5 and M6 straps
-over the SRAMs and its power pins on M6.
+The eight SRAMs stand in a row along the north edge as four facing pairs.
+Pair ``i`` holds bank ``i`` of both halves, and half 0's bank is mirrored so
+that both pin edges face a channel of 16 um. Write data is registered at each
+channel mouth, and so is the half-selected read data. The logic band between
+the SRAMs and the pins runs west to east in data-flow order: writer, queue and
+scheduler, compaction, BFP, packer. All signal ports are on the south edge on
+M5, west to east: ``bf`` in lane order, ``cp``, ``clk`` and ``rst_n``,
+``eg``, and scan. The partition routes on M1 to M6, with M5 and M6 straps over
+the whole core and its supply pins on M6 ("Butterbur-UPP floorplan", section
+"Partition").
 
 Top
 ~~~
@@ -416,9 +505,38 @@ Top
 The top holds the partitions in two rows of four along a horizontal spine,
 ``u_part(2c)`` above and ``u_part(2c+1)`` below, mirrored so that both port
 edges face the spine. The spine and every other gap is a channel of at most
-12 um, and the spine holds all top logic. Pins are on the south edge under
-their own column, signals use M1 to M7, and M8 and M9 carry power. The
-floorplan document derives the outline, the channels and the bump array.
+12 um, and the spine holds all top logic in five placement regions, one per
+column and one at the centre for the ``cp`` decoder. Pins are on the south
+edge on M7 under the partition pins they feed, signals use M1 to M7, and M8
+and M9 carry power. The grid has 48 M7 strap pairs a column and 2.0 um M8 and
+M9 straps alternating every 3.125 um, fed from 132 bumps at a 50 um pitch with
+VDD and VSS alternating in both directions ("Butterbur-UPP floorplan",
+section "Top").
+
+Clock trees and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition the tree builder makes a ``BUFx12`` tree that balances the
+clock gates' branches, and the flow's own step then gives the SRAMs a branch
+of their own 25 ps ahead of the registers' mean arrival, brings every port
+register within 25 ps of the mean and moves clock buffers beside the M5
+straps. Clock nets route on M4 to M6. The insertion delay is 558.6 ps at SS
+and 340.3 ps at FF in run 2's views, and sign-off reads 21.5 ps of port skew
+(runs/upp_part_route_2.rst). The chains are cut in horizontal bands, and each
+ends at the east end of its band's southern row, near the scan ports
+("Butterbur-UPP floorplan", section "Partition", "Clock tree" and "Scan
+chains").
+
+At the top the partitions leave the clock net while the tree is built over the
+spine's registers and clock gates. Each column's pair of partitions then gets
+its own feed of ``BUFx12`` repeaters from the clock port, up the channel and
+along the spine, so that its pins are reached about one insertion delay ahead
+of the spine registers. Delay stages at the spine's root and beside each pair's
+pins balance the hold slack into and out of the pins. Clock nets route on M5 to
+M7 and are kept out of the repairs on the global routes. The top's own chains
+are cut by x into ten and stitched again after the tree from their latest
+clock group to their earliest ("Butterbur-UPP floorplan", section "Top",
+"Clock tree" and "Spine").
 
 Power and IR
 ~~~~~~~~~~~~
