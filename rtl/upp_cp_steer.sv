@@ -1,9 +1,11 @@
 // C-plane steering with per-partition credits.
-// Each cp word is registered at the pins, decoded in the next cycle and
-// registered again in its partition's column, two cycles in all. A descriptor
-// takes one of its partition's sixteen credits or, with none left, is dropped
-// and flagged on cp_drop. Configuration packets take no credit and go to their
-// target or to all eight partitions.
+// Each cp word is registered at the pins in its own copy for every column that
+// it goes to, and its kind and target bits once more in a small register for the
+// decoder. In the next cycle the word is decoded and moves from the copy into its
+// column register, two cycles in all. A descriptor takes one of its partition's
+// sixteen credits or, with none left, is dropped and flagged on cp_drop, while
+// configuration packets take no credit and go to their target or to all eight
+// partitions.
 module upp_cp_steer import upp_pkg::*; (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -28,7 +30,8 @@ module upp_cp_steer import upp_pkg::*; (
   logic ready_q;
   logic accept;
   logic word_valid_q;
-  logic [95:0] word_q;
+  logic [95:90] head_q;
+  logic [NUM_CARRIERS-1:0][95:0] column_word;
   logic [NUM_CARRIERS-1:0] column_hit;
   logic [NUM_CARRIERS-1:0] column_enable_q;
   logic [NUM_CARRIERS-1:0] column_clk;
@@ -86,7 +89,7 @@ module upp_cp_steer import upp_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      word_q <= cp_data;
+      head_q <= cp_data[95:90];
     end
   end
 
@@ -110,12 +113,27 @@ module upp_cp_steer import upp_pkg::*; (
     end
   end
 
+  // Pin register copies, one for each column. A copy loads only with a word for
+  // its own column, and so keeps an enable of its own, because synthesis would
+  // merge copies with a common enable back into one register with four loads.
+  for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_pin_copy
+    logic [95:0] word_q;
+
+    always_ff @(posedge clk) begin
+      if (accept && column_hit[c]) begin
+        word_q <= cp_data;
+      end
+    end
+
+    assign column_word[c] = word_q;
+  end
+
   // Decode
-  assign is_desc = word_valid_q && word_q[95:94] == KIND_DESC;
-  assign is_config = word_valid_q && word_q[95:94] == KIND_CFG;
-  assign desc_part = word_q[93:91];
-  assign config_all = word_q[93];
-  assign config_part = word_q[92:90];
+  assign is_desc = word_valid_q && head_q[95:94] == KIND_DESC;
+  assign is_config = word_valid_q && head_q[95:94] == KIND_CFG;
+  assign desc_part = head_q[93:91];
+  assign config_all = head_q[93];
+  assign config_part = head_q[92:90];
 
   // Credits. A return counts before a descriptor decided in the same cycle.
   always_comb begin
@@ -160,7 +178,7 @@ module upp_cp_steer import upp_pkg::*; (
     logic [95:0] data_q;
 
     always_ff @(posedge column_clk[c]) begin
-      data_q <= word_q;
+      data_q <= column_word[c];
     end
 
     assign column_q[c] = data_q;

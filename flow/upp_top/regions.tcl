@@ -7,6 +7,11 @@ set ::top_by_partition {^u_(?:bf_skid|reset_part)(\d+)[/.]}
 # The decoder's registers that face one partition (its valid, its ready and its credit
 # return) stand in that partition's column, next to its pins.
 set ::top_steer_by_partition {^u_cp_steer[/.](?:part_valid|part_up|return_q)\\?\[(\d+)\\?\]}
+# The decoder's pin register copies stand between the pins and their columns: the
+# copies for columns 0 and 1 in column 1's region, those for 2 and 3 in column 2's.
+# With one pin register at the centre, column 0's word crossed 430 um in one
+# cycle (-71.8 ps at SS in the second top sign-off).
+set ::top_steer_copy {^u_cp_steer[/.]g_pin_copy\\?\[(\d+)\\?\]}
 set ::top_by_carrier {^u_(?:eg_merge|reset_column)(\d+)[/.]|^u_cp_steer[/.]g_column\\?\[(\d+)\\?\]}
 set ::top_at_center {^u_}
 
@@ -21,6 +26,9 @@ proc top_assign_by_name {inst} {
   }
   if {[regexp $::top_steer_by_partition $name -> index]} {
     return [expr {$index / 2}]
+  }
+  if {[regexp $::top_steer_copy $name -> index]} {
+    return [expr {$index < 2 ? 1 : 2}]
   }
   if {[regexp $::top_by_carrier $name -> first second]} {
     return "$first$second"
