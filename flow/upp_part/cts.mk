@@ -9,7 +9,9 @@ export CTS_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST     = $(CTS_CLOCK_BUFFER)
 
 # After the tree
-# Port registers are moved to within PORT_SKEW_PS of the mean arrival, and the
+# Clock gates whose registers are on average more than GATE_SKEW_PS from the
+# mean arrival are moved along the tree, and a gate whose output slew exceeds
+# GATE_SLEW_PS at SS is sized up. Port registers are moved to within PORT_SKEW_PS of the mean arrival, and the
 # SRAMs join the register tree. Port delays refer to the mean arrival, so the SDC
 # is read again once the tree is built and the stock repair inside the tree step
 # is skipped. The margins hold for the repair at global routing too; the setup
@@ -18,6 +20,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL       = $(PART_FLOW)/post_cts.tcl
 export PART_TIMING_SDC    = $(PART_ROOT)/constraints/upp_part_flow.sdc
 export PORT_SKEW_PS       = 25
+export GATE_SKEW_PS       = 20
+export GATE_ROUNDS        = 8
+export GATE_SLEW_PS       = 45
 export SRAM_CLOCK_LEAD_PS = 25
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10

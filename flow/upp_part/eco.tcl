@@ -5,6 +5,8 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+source $::env(PART_ROOT)/flow/common/port_budgets.tcl
+read_port_budgets $::env(PART_TIMING_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -29,82 +31,31 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set clock_buffer [lindex [get_lib_cells */$::env(CTS_CLOCK_BUFFER)] 0]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock repairs
-# ECO_CLOCK_REPAIR = 1 adds the slew buffers, the port-register stage and the
-# clock-buffer moves below. In the first ECO they rebuilt clock nets that carry
-# the tree's double-spacing rule, and detailed routing stopped at 1,593 spacing
-# violations between those nets and the M1 and M2 rails.
-set moved {}
-if {$::env(ECO_CLOCK_REPAIR)} {
-  # Register clock pins over the slew limit
-  # Routed leaf nets can run longer than the tree builder planned. The registers on
-  # such a net that see more than CLOCK_SLEW_PS at the slow corner get a buffer at
-  # their own centre.
-  set slow_pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max_rise] > $::env(CLOCK_SLEW_PS)} {
-      dict lappend slow_pins [get_nets -of_objects $pin] $pin
+# Nets that keep their wires
+# The repair must not buffer the clock nets or scan_en: their wires stay as routed,
+# and in the third ECO a rebuilt scan_en net took the router from 754 to 25,176
+# violations.
+set kept_nets [get_nets -quiet scan_en]
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend kept_nets [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {![get_property $cell is_buffer] && ![string match ICG* [$cell name]]} { continue }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
     }
   }
-  set index 0
-  dict for {net pins} $slow_pins {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-      -location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]] \
-      -buffer_name eco_clock_slew_$index -net_name eco_clock_slew_$index
-    incr index
-  }
-  utl::info FLW 9602 "[llength [concat {*}[dict values $slow_pins]]] register clock pins over $::env(CLOCK_SLEW_PS) ps on $index nets."
-
-  # Port registers ahead of the mean arrival
-  # A register on a port path more than PORT_ECO_PS ahead of the mean arrival at
-  # the slow corner gets one more clock stage beside its net's driver.
-  set register_clocks [lmap pin [all_registers -clock_pins] {
-    expr {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] ? [continue] : $pin}
-  }]
-  set registers {}
-  foreach pin $register_clocks { dict set registers [get_full_name [get_cells -of_objects $pin]] $pin }
-  set port_clocks {}
-  set inputs [lmap port [all_inputs -no_clocks] {
-    expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}
-  }]
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
-    if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
-    if {[dict exists $registers $cell]} { dict set port_clocks $cell [dict get $registers $cell] }
-  }
-  set total 0.0
-  foreach pin $register_clocks { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  set mean [expr {$total / [llength $register_clocks]}]
-  set index 0
-  foreach pin [dict values $port_clocks] {
-    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {$offset >= -$::env(PORT_ECO_PS)} { continue }
-    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_port_clock_$index -net_name eco_port_clock_$index
-    utl::info FLW 9603 [format "%s was %.1f ps ahead of the mean arrival; one more stage." [get_full_name $pin] [expr {-$offset}]]
-    incr index
-  }
-
-  # Clock buffers beside the straps (flow/upp_part/straps.tcl)
-  source $::env(PART_ROOT)/flow/upp_part/straps.tcl
-  set moved [clock_buffers_to_straps]
 }
+set_dont_touch $kept_nets
+set kept {}
+foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
+utl::info FLW 9607 "[dict size $kept] clock and scan enable nets keep their wires."
 
 # Hold repair
 # Added cells get a site of room on each side. Packed against locked neighbours,
@@ -112,6 +63,7 @@ if {$::env(ECO_CLOCK_REPAIR)} {
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+unset_dont_touch $kept_nets
 set added [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]} }]
 utl::info FLW 9606 "[llength $added] cells added by the repairs."
 if {[llength $added]} {
@@ -122,69 +74,84 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of the nets whose pins changed or moved are rebuilt.
-set moved_nets {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { dict set moved_nets [[$iterm getNet] getName] 1 }
-  }
-}
+# Wires of the nets whose pins changed are rebuilt, and no others.
 set rebuilt 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-  if {[dict exists $net_pins [$net getName]] && [dict get $net_pins [$net getName]] eq $now
-      && ![dict exists $moved_nets [$net getName]]} { continue }
+  if {[dict exists $net_pins [$net getName]] && [dict get $net_pins [$net getName]] eq $now} { continue }
+  if {[dict exists $kept [$net getName]]} { error "[$net getName] changed in the repair." }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  # The tree's double-spacing rule on a rebuilt clock net gave 1,593 spacing
-  # violations against the M1 and M2 rails in the first ECO, so these nets take
-  # the default rule.
-  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
   incr rebuilt
 }
 utl::info FLW 9601 "$rebuilt nets to route again."
-global_route -end_incremental
+# The incremental global route reads the added cells' nets as overflow where they
+# join the routed design, so its congestion is reported and left to the detailed
+# router.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-# The router can stop on a pin that lost its access points, on a net that the repair
-# never touched (DRT-1231). In two runs the same two scan pins lost them, and routing
-# those nets again alone stopped at the same pins. Such a cell moves to free sites
-# nearby, its nets are routed again, and the route starts over.
-for {set attempt 1} {1} {incr attempt} {
+# The router can stop on a pin that lost its access points, often on a net that the
+# repair never touched (DRT-1231). The stuck cell stays, since every flop has a
+# clock pin. The cells added here within ECO_CLEAR_UM of it move away by their own
+# width plus padding, and their nets and the stuck pin's net are routed again.
+set added_cells {}
+foreach name $added { dict set added_cells $name [$block findInst $name] }
+for {set attempt 1} {$rebuilt} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
   set log [utl::teeStringEnd]
-  if {!$failed} { break }
+  if {!$failed} {
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    if {![llength $counts]} { error "No violation count in the detailed route log." }
+    if {[lindex $counts end] != 0} { error "Detailed routing ended with [lindex $counts end] violations." }
+    break
+  }
   set stuck [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {$attempt == 4 || ![llength $stuck]} { error $message }
-  set cells {}
+  global_route -start_incremental
+  set nets {}
+  set movers {}
+  set clear [expr {round($::env(ECO_CLEAR_UM) * $dbu)}]
   foreach {line name} $stuck {
     set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    dict set cells [$inst getName] $inst
-    utl::info FLW 9605 "[$inst getName] moves for $name."
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+    set box [$inst getBBox]
+    dict for {added_name cell} $added_cells {
+      set other [$cell getBBox]
+      if {[$other xMax] < [$box xMin] - $clear || [$other xMin] > [$box xMax] + $clear
+          || [$other yMax] < [$box yMin] - $clear || [$other yMin] > [$box yMax] + $clear} { continue }
+      dict set movers $added_name [list $cell [expr {[$other xMin] < [$box xMin] ? -1 : 1}]]
+    }
+    utl::info FLW 9605 "$name: [dict size $movers] added cells nearby move away."
   }
-  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  set_placement_padding -instances [get_cells [dict keys $cells]] \
-    -left [expr {2 * $::env(ECO_PADDING_SITES)}] -right [expr {2 * $::env(ECO_PADDING_SITES)}]
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  dict for {name inst} $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  dict for {added_name entry} $movers {
+    lassign $entry cell side
+    lassign [$cell getLocation] x y
+    $cell setLocation [expr {$x + $side * (2 * [[$cell getBBox] getDX] + $clear)}] $y
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
       }
     }
   }
-  global_route -end_incremental
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  dict for {net_name net} $nets {
+    if {[dict exists $kept $net_name]} { continue }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
 }
 
 # Fill and supplies

@@ -113,17 +113,23 @@ PART_ECO_ODB    = $(UPP_PART_RESULTS)/5_4_eco.odb
 PART_FINAL_ODB  = $(UPP_PART_RESULTS)/6_final.odb
 PART_FINAL_GDS  = $(UPP_PART_RESULTS)/6_final.gds
 PART_VIEW_CORNERS = slow typical fast
-PART_VIEW_FILES = $(addprefix $(UPP_PART_WORK)/upp_part, .lef .gds .v .spef _func.sdc _shift.sdc) \
-  $(foreach corner,$(PART_VIEW_CORNERS),$(UPP_PART_WORK)/upp_part_$(corner).lib)
+PART_RC_CORNERS = SS TT FF
+PART_VIEW_FILES = $(addprefix $(UPP_PART_WORK)/upp_part, .lef .gds .v _func.sdc _shift.sdc) \
+  $(foreach corner,$(PART_VIEW_CORNERS),$(UPP_PART_WORK)/upp_part_$(corner).lib) \
+  $(foreach corner,$(PART_RC_CORNERS),$(UPP_PART_WORK)/upp_part_$(corner).spef)
 
 UPP_PART_CTS_INPUTS = $(UPP_PART_STAMPS)/place.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, cts.mk pre_cts.tcl post_cts.tcl straps.tcl)
+  $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/cts.mk upp_part/pre_cts.tcl upp_part/post_cts.tcl \
+    upp_part/straps.tcl common/clock_gates.tcl common/port_budgets.tcl)
 UPP_PART_ROUTE_INPUTS = $(UPP_PART_STAMPS)/cts.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, route.mk pre_global_route.tcl post_global_route.tcl)
+  $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/route.mk upp_part/pre_global_route.tcl \
+    upp_part/post_global_route.tcl common/port_budgets.tcl)
 UPP_PART_ECO_INPUTS = $(UPP_PART_STAMPS)/route.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, eco.mk eco_extract.tcl eco.tcl straps.tcl)
-UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/route.sha \
-  $(addprefix $(UPP_PART_ROOT)/flow/upp_part/, final.mk post_final_report.tcl)
+  $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/eco.mk upp_part/eco_extract.tcl upp_part/eco.tcl \
+    common/port_budgets.tcl)
+UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/eco.sha \
+  $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/final.mk upp_part/post_final_report.tcl \
+    common/port_budgets.tcl common/slack_report.tcl)
 UPP_PART_VIEWS_INPUTS = $(UPP_PART_STAMPS)/final.sha \
   $(addprefix $(UPP_PART_ROOT)/, flow/common/abstract_lef.tcl flow/common/timing_view.tcl \
     constraints/upp_part_views.sdc constraints/upp_part_func.sdc constraints/upp_part_shift.sdc)
@@ -144,7 +150,7 @@ $(UPP_PART_STAMPS)/route.sha: $(UPP_PART_STAMPS)/cts.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ROUTE_INPUTS))
 $(UPP_PART_STAMPS)/eco.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ECO_INPUTS))
-$(UPP_PART_STAMPS)/final.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
+$(UPP_PART_STAMPS)/final.sha: $(UPP_PART_STAMPS)/eco.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_FINAL_INPUTS))
 $(UPP_PART_STAMPS)/views.sha: $(UPP_PART_STAMPS)/final.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_VIEWS_INPUTS))
@@ -159,17 +165,17 @@ $(PART_GRT_ODB): $(UPP_PART_STAMPS)/route.sha $(PART_CTS_ODB)
 $(PART_ROUTED_ODB): $(PART_GRT_ODB)
 	$(UPP_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold repair on the routed database, against its extracted parasitics. Neither
-# run converged in detailed routing: with the clock repairs on it stopped at
-# 1,764 violations, and without them it stood at 796 after two iterations and
-# lost pin access on the scan enable net (runs/upp_part_eco_1.rst). The final
-# stage therefore starts from the routed database.
+# Hold repair on the routed database, against its extracted parasitics. Only the
+# nets whose pins it changes are routed again, and the final stage starts from its
+# database in place of the stock fill step's copy of the routed one.
 $(PART_ECO_ODB): $(UPP_PART_STAMPS)/eco.sha $(PART_ROUTED_ODB)
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_ROUTED_ODB)
-	$(UPP_PART_ORFS) do-finish
+$(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_ECO_ODB)
+	$(UPP_PART_ORFS) do-6_1_fill do-6_1_fill.sdc
+	cp $(PART_ECO_ODB) $(UPP_PART_RESULTS)/6_1_fill.odb
+	$(UPP_PART_ORFS) do-6_final.sdc do-6_report elapsed
 	$(UPP_PART_ORFS) do-gds
 
 # Views, each in an openroad session of its own
@@ -189,8 +195,12 @@ $(UPP_PART_WORK)/upp_part.gds: $(PART_FINAL_GDS)
 	cp $< $@
 $(UPP_PART_WORK)/upp_part.v: $(PART_FINAL_GDS)
 	cp $(UPP_PART_RESULTS)/6_final.v $@
-$(UPP_PART_WORK)/upp_part.spef: $(PART_FINAL_GDS)
+
+# SPEF of each extraction corner. The platform's RCX rules hold a single process
+# model, so the final stage's extraction serves SS, TT and FF alike.
+$(UPP_PART_WORK)/upp_part_%.spef: $(PART_FINAL_GDS)
 	cp $(UPP_PART_RESULTS)/6_final.spef $@
+
 $(UPP_PART_WORK)/upp_part_%.sdc: $(UPP_PART_ROOT)/constraints/upp_part_%.sdc $(PART_FINAL_GDS)
 	cp $< $@
 

@@ -78,6 +78,33 @@ if {$ungated && [llength $padding]} {
   }
 }
 
+# The timing pin of a database pin
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock gate drive
+# An ICGx1 that drives a register's clock pin beside its subtree's first buffer
+# left the writer's cur_half with 71 ps of clock slew at TT (limit 60) on the
+# second layout. A gate whose output slew at the slow corner exceeds
+# GATE_SLEW_PS takes the next size up. This comes ahead of the moves below,
+# which it would undo: sized up after them, the writer's gates ran 85 ps early.
+source $::env(PART_ROOT)/flow/common/clock_gates.tcl
+set gates [lmap inst [$block getInsts] { expr {[is_gate_inst $inst] ? $inst : [continue]} }]
+set resized [size_clock_gates $gates $::env(GATE_SLEW_PS)]
+utl::info FLW 9522 "$resized clock gate resizes for output slew."
+
+# Clock gates to the mean arrival
+# The builder balances gated branches coarsely. On the second layout the writer's
+# a-stage registers, which feed the mouth registers, arrived 70 ps before the mean
+# at SS and the BFP's head registers 69 ps after it, and the hold repair paid for
+# the difference. A gate whose registers are on average more than GATE_SKEW_PS from
+# the mean gets one more buffer stage ahead of its clock pin, or moves up past one
+# buffer of the tree: one step a round, one way only, and a gate moves only in a
+# round where no gate above it does.
+set gates [centre_clock_gates $register_clocks $buffer_master $::env(GATE_SKEW_PS) $::env(GATE_ROUNDS) gate_clock]
+utl::info FLW 9523 "[remove_unloaded_buffers] buffers without loads removed."
+
 # Port registers to the mean arrival
 # At the slow corner, a port register more than PORT_SKEW_PS after the mean moves
 # up to the net ahead of its leaf buffer, and one more than PORT_SKEW_PS ahead
@@ -177,10 +204,6 @@ for {set round 1} {$round <= 8} {incr round} {
     utl::info FLW 9517 "Took back $restored of [llength $undo] moves that left their registers further from the mean."
     estimate_parasitics -placement
   }
-}
-# The timing pin of a database pin
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 # Register tree: the nets that reach registers from the clock port through
@@ -342,9 +365,12 @@ source $::env(PART_ROOT)/flow/upp_part/straps.tcl
 clock_buffers_to_straps
 
 # Constraints against the built tree
-set ::clock_tree_built 1
-source $::env(PART_TIMING_SDC)
+# The written stage SDC leaves out the port delays, which each later stage reads
+# again on its own parasitics (flow/common/port_budgets.tcl).
+source $::env(PART_ROOT)/flow/common/port_budgets.tcl
 estimate_parasitics -placement
+read_port_budgets $::env(PART_TIMING_SDC)
+write_sdc_without_port_budgets
 
 # Timing repair, then legal placement
 repair_timing_helper

@@ -1,13 +1,11 @@
-# upp_part after the final report: extracted slack by corner
+# upp_part after the final report: extracted slack by corner, with the port
+# budgets read again on the extracted parasitics (flow/common/port_budgets.tcl)
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-foreach scene {slow fast} {
-  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
-  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
-}
+source $::env(PART_ROOT)/flow/common/port_budgets.tcl
+read_port_budgets $::env(PART_TIMING_SDC)
+source $::env(PART_ROOT)/flow/common/slack_report.tcl
+report_corner_slack
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
