@@ -21,18 +21,42 @@ all: handoff
 # hand-off views of every level
 handoff: part-views top-views
 
+# Text views for chip integration, committed under views/ as exact copies of the
+# built ones (views/README.rst names their generators)
+VIEWS_PART_FILES = upp_part.lef upp_part_slow.lib upp_part_typical.lib upp_part_fast.lib \
+  upp_part_func.sdc upp_part_shift.sdc
+VIEWS_TOP_FILES = $(subst upp_part,upp_top,$(VIEWS_PART_FILES))
+VIEWS_DIR ?= views
+
+.PHONY: views views-part views-top
+views: views-part views-top
+
+views-part: $(addprefix $(UPP_PART_WORK)/,$(VIEWS_PART_FILES)) $(BUILD)/power/part/power.txt
+	mkdir -p $(VIEWS_DIR)/upp_part
+	cp $^ $(VIEWS_DIR)/upp_part/
+
+views-top: $(addprefix $(TOP_OUT)/,$(VIEWS_TOP_FILES)) $(BUILD)/power/top/power.txt
+	mkdir -p $(VIEWS_DIR)/upp_top
+	cp $^ $(VIEWS_DIR)/upp_top/
+
+# The power runs take an hour, so they stay a step of their own.
+$(BUILD)/power/%/power.txt:
+	@echo "views: no power report of the $* level, run 'make power-report-$*' first"; exit 1
+
 # Both levels from the checkout to GDS, each level's full sign-off run, and the
 # project's own checks of the targets that sign-off does not measure. Every step
 # runs (make -k), and the target fails if any of them fails.
-SIGNOFF_STEPS = signoff-part signoff-top xcheck coverage layout-check flat-timing scan-sim power-report
+# Sign-off compares the committed power reports with the built ones, so each
+# level's run comes after its power report.
+SIGNOFF_STEPS = signoff-part signoff-top xcheck coverage layout-check flat-timing scan-sim
 signoff: handoff
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
 .PHONY: signoff-part signoff-top
-signoff-part: part-views
+signoff-part: part-views power-report-part
 	signoff run signoff/upp_part.toml -j $(THREADS) --out $(BUILD)/signoff/upp_part
 
-signoff-top: top-views part-views
+signoff-top: top-views part-views power-report-top
 	signoff run signoff/upp_top.toml -j $(THREADS) --out $(BUILD)/signoff/upp_top
 
 # checks that CI runs on every landing

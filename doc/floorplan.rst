@@ -207,8 +207,8 @@ branches, and the port buffer drives the five. The flow's SDC bounds it at
 2.5 ns from the clock edge, the input delay included, which is 0.5 ns inside
 what sign-off's shift mode allows.
 
-The top's 6,172 flops (runs/upp_top_place_1.rst) form its own chains 96 to
-105. They are cut by x into ten chains of 617 or 618, each running along the
+The top's 6,466 flops (runs/upp_top_grt_6.rst) form its own chains 96 to
+105. They are cut by x into ten chains of 646 or 647, each running along the
 spine's rows, and after the clock tree each chain is stitched again from its
 latest clock group to its earliest (``scan_restitch_by_clock`` in
 ``flow/common/scan.tcl``).

@@ -244,8 +244,8 @@ runs through chain ``k`` of ``u_part(p)`` and nothing else, and chains 96 to
      - 683 or 684
      - runs/upp_part_route_2.rst (``make scan-sim-part``)
    * - 96 to 105, top
-     - 617 or 618, the top's 6,172 flops cut into ten
-     - runs/upp_top_place_1.rst
+     - 646 or 647, the top's 6,466 flops cut into ten
+     - runs/upp_top_grt_6.rst
    * - all 106 (second top)
      - 71,812 scan flops in all
      - runs/upp_top_signoff_2.rst (``make scan-sim-top``)

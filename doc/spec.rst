@@ -482,8 +482,8 @@ partition's outline cannot grow without the top's goal failing.
 
 The 8,205 flops of a partition need at least eleven chains of at most 800,
 and a partition has twelve (683 or 684 flops in run 2,
-runs/upp_part_route_2.rst). The top's own 6,172 flops fill its ten chains with
-617 or 618 each.
+runs/upp_part_route_2.rst). The top's own 6,466 flops fill its ten chains with
+646 or 647 each (runs/upp_top_grt_6.rst).
 
 Partition
 ~~~~~~~~~

@@ -61,3 +61,20 @@ to_ns = "window_end_ns"
 # disabled. The fakeram Liberty already gives each instance 2.84 mW at SS on this
 # workload, almost all of it clock-pin energy, so the rest is added here.
 macro_mw.fakeram_256x128 = 0.36
+
+# Text views for chip integration, committed by 'make views'
+[[rebuilt]]
+committed = "views/upp_part/upp_part.lef"
+built = "build/upp_part/upp_part.lef"
+
+[[rebuilt]]
+committed = "views/upp_part/upp_part_*.lib"
+built = "build/upp_part/upp_part_*.lib"
+
+[[rebuilt]]
+committed = "views/upp_part/upp_part_*.sdc"
+built = "build/upp_part/upp_part_*.sdc"
+
+[[rebuilt]]
+committed = "views/upp_part/power.txt"
+built = "build/power/part/power.txt"

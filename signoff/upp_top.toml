@@ -42,3 +42,20 @@ reason = "the flow swaps in scan flops after the floorplan, joins the clock gate
 # Static drop at the peak workload, fed at the bumps (sources in the generated include)
 [power]
 workload = "test=peak"
+
+# Text views for chip integration, committed by 'make views'
+[[rebuilt]]
+committed = "views/upp_top/upp_top.lef"
+built = "build/upp_top/upp_top.lef"
+
+[[rebuilt]]
+committed = "views/upp_top/upp_top_*.lib"
+built = "build/upp_top/upp_top_*.lib"
+
+[[rebuilt]]
+committed = "views/upp_top/upp_top_*.sdc"
+built = "build/upp_top/upp_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/upp_top/power.txt"
+built = "build/power/top/power.txt"

@@ -33,10 +33,13 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(abspath flow/common/scan.tcl fl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha \
   $(addprefix $(TOP_HOOKS)/, port_buffers.tcl post_global_place.tcl scan_stitch.tcl scan_enable_tree.tcl \
     release_regions.tcl check_channels.tcl)
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha $(abspath flow/common/scan.tcl) \
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha \
+  $(abspath flow/common/scan.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl) \
   $(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl)
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_final_report.tcl $(wildcard $(PART_VIEWS)/upp_part.gds)
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
+  $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl) \
+  $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) $(wildcard $(PART_VIEWS)/upp_part.gds)
 
 define top_hash
 	@mkdir -p $(@D)
@@ -110,8 +113,10 @@ $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ROUTED_ODB)
 # Hand-off views of the top, each timing view in an openroad session of its own;
 # the partitions inside are read from their views of the same corner
 TOP_VIEW_CORNERS = slow typical fast
-TOP_VIEWS = $(addprefix $(TOP_OUT)/upp_top, .lef .gds .v .spef _func.sdc _shift.sdc) \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_OUT)/upp_top_$(corner).lib)
+TOP_RC_CORNERS = SS TT FF
+TOP_VIEWS = $(addprefix $(TOP_OUT)/upp_top, .lef .gds .v _func.sdc _shift.sdc) \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_OUT)/upp_top_$(corner).lib) \
+  $(foreach corner,$(TOP_RC_CORNERS),$(TOP_OUT)/upp_top_$(corner).spef)
 TOP_VIEW_LIBS_slow    = WC_NLDM_LIB_FILES
 TOP_VIEW_LIBS_typical = TC_NLDM_LIB_FILES
 TOP_VIEW_LIBS_fast    = BC_NLDM_LIB_FILES
@@ -124,7 +129,8 @@ $(TOP_OUT)/upp_top.lef: $(TOP_FINAL_GDS) $(TOP_VARS_SH) flow/common/abstract_lef
 	. $(TOP_VARS_SH) && VIEW_ODB=$(TOP_FINAL_ODB) VIEW_OUT=$@ \
 	  timeout 900 openroad -no_init -exit flow/common/abstract_lef.tcl > $(TOP_LOGS)/7_abstract_lef.log 2>&1
 
-$(TOP_OUT)/upp_top_%.lib: $(TOP_FINAL_GDS) $(TOP_VARS_SH) flow/common/timing_view.tcl constraints/upp_top_views.sdc
+$(TOP_OUT)/upp_top_%.lib: $(TOP_FINAL_GDS) $(TOP_VARS_SH) flow/common/timing_view.tcl constraints/upp_top_views.sdc \
+  $(PART_VIEWS)/upp_part_%.lib
 	. $(TOP_VARS_SH) && VIEW_CELL=upp_top VIEW_CORNER=$* \
 	  VIEW_LIBS="$${$(TOP_VIEW_LIBS_$*)} $(PART_VIEWS)/upp_part_$*.lib" \
 	  VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SPEF=$(TOP_OUT)/final.spef \
@@ -135,8 +141,11 @@ $(TOP_OUT)/upp_top.gds: $(TOP_FINAL_GDS)
 	cp $< $@
 $(TOP_OUT)/upp_top.v: $(TOP_FINAL_GDS)
 	cp $(TOP_OUT)/final.v $@
-$(TOP_OUT)/upp_top.spef: $(TOP_FINAL_GDS)
+
+# One RC model in the platform's rules, so one extraction for every corner
+$(TOP_OUT)/upp_top_%.spef: $(TOP_FINAL_GDS)
 	cp $(TOP_OUT)/final.spef $@
+
 $(TOP_OUT)/upp_top_%.sdc: constraints/upp_top_%.sdc $(TOP_FINAL_GDS)
 	cp $< $@
 

@@ -371,6 +371,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    text_report = os.path.join(args.out, "power.txt")
+    if os.path.isfile(text_report):
+        os.remove(text_report)
     started = time.time()
     results = {}
 
@@ -428,15 +431,21 @@ def main():
         print("power_report: FAIL %s" % error)
         return 1
 
-    # Table and ratios
+    # Table and ratios, also written as the level's text report
     summary = os.path.join(args.out, "power.json")
     with open(summary, "w") as f:
         json.dump({"level": args.level, "odb": args.odb, "spef": args.spef, "part_odb": args.part_odb,
                    "part_spef": args.part_spef, "workloads": results}, f, indent=2)
-    print("power_report: %-8s %10s %10s %10s %10s %10s %10s" % (
+    lines = []
+
+    def report(line):
+        print("power_report: " + line)
+        lines.append(line)
+
+    report("%-8s %10s %10s %10s %10s %10s %10s" % (
         "workload", "seq mW", "comb mW", "clock mW", "cells mW", "SRAM mW", "total mW"))
     for workload, figures in results.items():
-        print("power_report: %-8s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f" % (
+        report("%-8s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f" % (
             workload, figures["sequential_mw"], figures["combinational_mw"], figures["clock_mw"],
             figures["cells_mw"], figures["sram_mw"], figures["total_mw"]))
     failed = []
@@ -444,27 +453,38 @@ def main():
         burst = results["burst"]
         if "idle" in results:
             ratio = results["idle"]["cells_mw"] / burst["cells_mw"]
-            print("power_report: idle cells / burst cells %.1f%%, at most %.0f%%" % (100 * ratio, 100 * IDLE_LIMIT))
+            report("idle cells / burst cells %.1f%%, at most %.0f%%" % (100 * ratio, 100 * IDLE_LIMIT))
             if ratio > IDLE_LIMIT:
                 failed.append("idle ratio")
         if "quarter" in results:
             ratio = results["quarter"]["total_mw"] / burst["total_mw"]
-            print("power_report: quarter total / burst total %.1f%%, at most %.0f%%"
-                  % (100 * ratio, 100 * QUARTER_LIMIT))
+            report("quarter total / burst total %.1f%%, at most %.0f%%"
+                   % (100 * ratio, 100 * QUARTER_LIMIT))
             if ratio > QUARTER_LIMIT:
                 failed.append("quarter ratio")
     missing = [w for w in ("burst", "idle", "quarter") if w not in results]
     if missing:
-        print("power_report: no ratio without %s" % ", ".join(missing))
+        report("no ratio without %s" % ", ".join(missing))
         failed.append("ratios")
     print("power_report: %s in %.0f s, parasitics %s; figures in %s"
           % (args.level, time.time() - started, "from SPEF" if args.spef else "estimated from placement",
              summary))
-    if failed:
-        print("power_report: FAIL %s" % ", ".join(failed))
-        return 1
-    print("power_report: PASS")
-    return 0
+    report("FAIL %s" % ", ".join(failed) if failed else "PASS")
+
+    # The text report leaves out run times, so that an unchanged layout gives the same file.
+    sources = [("database", args.odb), ("parasitics", args.spef)]
+    if args.level == "top":
+        sources += [("partition database", args.part_odb), ("partition parasitics", args.part_spef)]
+    with open(text_report, "w") as f:
+        f.write("%s power at SS, %g ns clock, SRAMs at %g mW enabled and %g mW disabled\n"
+                % (LEVELS[args.level]["module"], PERIOD_NS, SRAM_ENABLED_MW, SRAM_DISABLED_MW))
+        for label, path in sources:
+            f.write("%s: %s\n" % (label, os.path.relpath(path, ROOT) if path else "none, estimated from placement"))
+        for workload, figures in results.items():
+            f.write("%s window: %d to %d ns, %.2f SRAMs enabled a cycle\n"
+                    % (workload, figures["window_ns"][0], figures["window_ns"][1], figures["enabled_per_cycle"]))
+        f.write("\n" + "\n".join(lines) + "\n")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
