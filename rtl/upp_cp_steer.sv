@@ -1,8 +1,8 @@
 // C-plane steering with per-partition credits.
-// Each cp word is registered at the pins in its own copy for every column that
-// it goes to, and its kind and target bits once more in a small register for the
-// decoder. In the next cycle the word is decoded and moves from the copy into its
-// column register, two cycles in all. A descriptor takes one of its partition's
+// Each cp word is registered in four copies, one placed towards each column, and
+// its kind and target bits once more at the pins for the decoder. In the next
+// cycle the word is decoded and moves from its column's copy into the column
+// register, two cycles in all. A descriptor takes one of its partition's
 // sixteen credits or, with none left, is dropped and flagged on cp_drop, while
 // configuration packets take no credit and go to their target or to all eight
 // partitions.
@@ -113,14 +113,13 @@ module upp_cp_steer import upp_pkg::*; (
     end
   end
 
-  // Pin register copies, one for each column. A copy loads only with a word for
-  // its own column, and so keeps an enable of its own, because synthesis would
-  // merge copies with a common enable back into one register with four loads.
+  // Pin register copies, one for each column. The copies are equal, so synthesis
+  // would merge them back into one register with four loads; keep stops that.
   for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_pin_copy
     logic [95:0] word_q;
 
-    always_ff @(posedge clk) begin
-      if (accept && column_hit[c]) begin
+    (* keep *) always_ff @(posedge clk) begin
+      if (accept) begin
         word_q <= cp_data;
       end
     end

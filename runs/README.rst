@@ -250,3 +250,11 @@ the cause, the fix and the report lines.
      - 0
      - 
      - 1,299 hold buffers after the tree, 705,315 um
+   * - upp_part_grt_3 (run 3: gates sized and centred, budgets on each stage's parasitics)
+     - global route
+     - +2.4 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 
+     - 506,807 um; clock arrivals -21.3 to +22.2 ps about the mean at SS

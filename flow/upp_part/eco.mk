@@ -4,7 +4,9 @@
 # inside a block 4 to 6 ps worse than the block alone.
 export ECO_HOLD_MARGIN_PS = 6
 
-# Free sites on each side of every added cell, and the distance from a cell whose
-# pin lost its access within which added cells move away
+# Free sites on each side of every added cell; around a cell whose pin lost its
+# access, the distance within which added cells move away and nets of up to
+# ECO_CLEAR_PINS pins are routed again
 export ECO_PADDING_SITES = 1
 export ECO_CLEAR_UM      = 2.0
+export ECO_CLEAR_PINS    = 16

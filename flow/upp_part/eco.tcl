@@ -94,9 +94,11 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 # The router can stop on a pin that lost its access points, often on a net that the
-# repair never touched (DRT-1231). The stuck cell stays, since every flop has a
-# clock pin. The cells added here within ECO_CLEAR_UM of it move away by their own
-# width plus padding, and their nets and the stuck pin's net are routed again.
+# repair never touched (DRT-1231); in two ECOs on the second layout it was the same
+# scan pin, with no added cell near it. The stuck cell stays, since every flop has
+# a clock pin. The cells added here within ECO_CLEAR_UM of it move away by their
+# own width plus padding, and the wires of the stuck pin's net and of the nets of
+# every cell within that distance, up to ECO_CLEAR_PINS pins each, are routed again.
 set added_cells {}
 foreach name $added { dict set added_cells $name [$block findInst $name] }
 for {set attempt 1} {$rebuilt} {incr attempt} {
@@ -120,13 +122,23 @@ for {set attempt 1} {$rebuilt} {incr attempt} {
     set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
     if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
     set box [$inst getBBox]
+    foreach other_inst [$block getInsts] {
+      set other [$other_inst getBBox]
+      if {[$other xMax] < [$box xMin] - $clear || [$other xMin] > [$box xMax] + $clear
+          || [$other yMax] < [$box yMin] - $clear || [$other yMin] > [$box yMax] + $clear} { continue }
+      foreach other_iterm [$other_inst getITerms] {
+        set net [$other_iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        if {[llength [$net getITerms]] <= $::env(ECO_CLEAR_PINS)} { dict set nets [$net getName] $net }
+      }
+    }
     dict for {added_name cell} $added_cells {
       set other [$cell getBBox]
       if {[$other xMax] < [$box xMin] - $clear || [$other xMin] > [$box xMax] + $clear
           || [$other yMax] < [$box yMin] - $clear || [$other yMin] > [$box yMax] + $clear} { continue }
       dict set movers $added_name [list $cell [expr {[$other xMin] < [$box xMin] ? -1 : 1}]]
     }
-    utl::info FLW 9605 "$name: [dict size $movers] added cells nearby move away."
+    utl::info FLW 9605 "$name: [dict size $movers] added cells nearby move away, [dict size $nets] nets to route again."
   }
   set locked {}
   foreach inst [$block getInsts] {

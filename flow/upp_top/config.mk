@@ -118,10 +118,13 @@ export CTS_WIRE_LAYER = M5
 export TOP_CLOCK_FEED_SPACING_UM = 60
 export TOP_CLOCK_FEED_TOLERANCE_PS = 10
 export CTS_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# Own trims after the tree: a clock gate whose registers come later than this after
-# the mean moves up the tree; leaf nets over this slew at SS on placement estimates
-# are split into groups of this many loads within this span.
-export TOP_GATE_TRIM_PS = 25
+# Own trims after the tree: clock gates and ungated registers further than this
+# from the mean move along the tree, a gate over this output slew at SS is sized up,
+# and leaf nets over this slew at SS on placement estimates are split into groups
+# of this many loads within this span.
+export TOP_GATE_SKEW_PS = 20
+export TOP_GATE_ROUNDS = 8
+export TOP_GATE_SLEW_PS = 45
 export TOP_LEAF_SLEW_PS = 45
 export TOP_LEAF_SINKS = 8
 export TOP_LEAF_SPAN_UM = 20
@@ -153,3 +156,4 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/post_final_report.tcl

@@ -1,7 +1,11 @@
 # After the clock tree: the partitions onto the tree, constraints against it, then repair
-set ::clock_tree_built 1
-source $::env(TOP_TIMING_SDC)
-set_propagated_clock [all_clocks]
+# The port budgets count from the built tree here; this step's SDC leaves them out,
+# and each later step reads them again on its own parasitics
+# (flow/common/port_budgets.tcl).
+estimate_parasitics -placement
+source $::env(TOP_ROOT)/flow/common/port_budgets.tcl
+read_port_budgets $::env(TOP_TIMING_SDC)
+write_sdc_without_port_budgets
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,81 +21,108 @@ foreach pin $register_pins {
 set mean [expr {$total / [llength $register_pins]}]
 utl::info FLW 191 [format "%d spine registers, mean clock arrival %.1f ps" [llength $register_pins] $mean]
 
-# Registers below a clock net, through the tree's buffers
-proc clock_sinks {net} {
-  set sinks {}
-  foreach load [$net getITerms] {
-    if {[$load getIoType] ne "INPUT"} { continue }
-    set master [[$load getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      set next [[[$load getInst] findITerm Y] getNet]
-      if {$next ne "NULL"} { lappend sinks {*}[clock_sinks $next] }
-    } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
-      lappend sinks [get_pins [[$load getInst] getName]/CLK]
-    }
-  }
-  return $sinks
-}
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
 }
 
-# Late gated branches
-# The tree builder's delay stages ahead of a clock gate can put the gate's registers
-# well after the mean (one skid bank came 72 ps late, and its port registers failed
-# the port skew limit). Such a gate moves up the tree, one buffer at a time, while its
-# registers stay more than TOP_GATE_TRIM_PS after the mean and the move does not put
-# them further before it.
-set trim $::env(TOP_GATE_TRIM_PS)
-set left {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-  set clock [$inst findITerm CLK]
-  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-  if {![llength $sinks]} { continue }
-  set offset [expr {[mean_arrival $sinks] - $mean}]
-  set hops 0
-  while {$offset > $trim && $hops < 6} {
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
-    set here [$clock getNet]
-    set up [[[$driver getInst] findITerm A] getNet]
-    $clock connect $up
-    estimate_parasitics -placement
-    set moved [expr {[mean_arrival $sinks] - $mean}]
-    if {$moved < -$offset} {
-      $clock connect $here
-      estimate_parasitics -placement
-      break
-    }
-    lappend left [$here getName]
-    set offset $moved
-    incr hops
-  }
-  if {$hops} {
-    utl::info FLW 197 [format "%s moves up %d buffers; its %d registers now %.1f ps from the mean" \
-      [$inst getName] $hops [llength $sinks] $offset]
-  }
-}
+# Clock gates to the mean arrival
+# The tree builder balances gated branches coarsely: on the partition's second
+# views, after the tree, the second egress merge's gated data registers came 40 ps
+# before the spine's mean at SS, and one skid bank had come 72 ps after it in an
+# earlier run, which failed the port skew limit. Each gate whose registers are on
+# average more than TOP_GATE_SKEW_PS from the mean moves one stage down or up the
+# tree a round (flow/common/clock_gates.tcl).
+source $::env(TOP_ROOT)/flow/common/clock_gates.tcl
+set buffer_master [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)]
+set gates [centre_clock_gates $register_pins $buffer_master $::env(TOP_GATE_SKEW_PS) \
+  $::env(TOP_GATE_ROUNDS) gate_clock]
 
-# Delay stages that a moved gate leaves without loads go
-set unloaded 0
-foreach name $left {
-  set net [$block findNet $name]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} { break }
-    set up [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr unloaded
-    set net $up
-  }
+# Ungated registers to the mean arrival
+# The builder pads the ungated branches with chains of single-load buffers to match
+# the gated ones, and the valid, ready and reset registers at their ends came 45 to
+# 88 ps after the mean. A late ungated register moves up past one buffer of its
+# chain a round, and an early one gets one more stage; a move that leaves it further
+# from the mean is taken back, and that register stays where it is.
+set ungated {}
+foreach pin $register_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![llength [clock_pin_gates $iterm]]} { lappend ungated $pin }
 }
-estimate_parasitics -placement
-utl::info FLW 199 "$unloaded clock buffers without loads removed"
+set register_moves {}
+for {set round 1} {$round <= $::env(TOP_GATE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_arrival $register_pins]
+  set undo {}
+  set early_pins {}
+  foreach pin $ungated {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [get_full_name $pin]
+    set direction [expr {[dict exists $register_moves $name] ? [dict get $register_moves $name] : ""}]
+    if {$direction eq "back"} { continue }
+    if {$offset > $::env(TOP_GATE_SKEW_PS) && $direction ne "down"} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} { continue }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set parent_driver [$parent getFirstOutput]
+      if {$parent_driver eq "NULL" || ![is_buffer_inst [$parent_driver getInst]]} { continue }
+      $iterm disconnect
+      $iterm connect $parent
+      lappend undo [list $iterm $net $pin $offset]
+      dict set register_moves $name up
+    } elseif {$offset < -$::env(TOP_GATE_SKEW_PS) && $direction ne "up"} {
+      dict lappend early_pins [$iterm getNet] $iterm
+      dict set register_moves $name down
+    }
+  }
+
+  # The early registers of a net share one more stage beside them.
+  set early 0
+  dict for {net iterms} $early_pins {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set stage [odb::dbInst_create $block $buffer_master register_clock_delay_${round}_$early]
+    $stage setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $stage setPlacementStatus PLACED
+    set stage_net [odb::dbNet_create $block register_clock_${round}_$early]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $stage_net
+    }
+    [$stage findITerm Y] connect $stage_net
+    incr early
+  }
+  utl::info FLW 200 [format "Ungated round %d: mean arrival %.1f ps; %d nets of early registers, %d late registers." \
+    $round $mean $early [llength $undo]]
+  if {!$early && ![llength $undo]} { break }
+  estimate_parasitics -placement
+  set restored 0
+  foreach entry $undo {
+    lassign $entry iterm old_net pin before
+    if {abs([get_property $pin arrival_max_rise] - $mean) > abs($before)} {
+      $iterm disconnect
+      $iterm connect $old_net
+      dict set register_moves [get_full_name $pin] back
+      incr restored
+    }
+  }
+  if {$restored} { utl::info FLW 201 "Took back $restored of [llength $undo] register moves." }
+}
+utl::info FLW 199 "[remove_unloaded_buffers] clock buffers without loads removed"
+
+# Clock gate drive
+# A gate whose output slew at SS exceeds TOP_GATE_SLEW_PS takes the next size up.
+utl::info FLW 202 "[size_clock_gates $gates $::env(TOP_GATE_SLEW_PS)] clock gate resizes for output slew"
 
 # Slow leaf nets
 # Some of the tree's last stages drive registers spread along the spine (up to 23

@@ -61,7 +61,15 @@ set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN_PS)
 # first run with this repair it took the hold TNS from -20.7 to -4.5 ns in 1,570
 # iterations, and then went on inserting buffers for 700 more iterations with the
 # TNS at -4.3 ns and the worst endpoint at -26.7 ps, unchanged.
+# The port budgets are read again on the global routes ahead of that repair
+# (flow/common/port_budgets.tcl).
+source $::env(TOP_ROOT)/flow/common/port_budgets.tcl
+write_sdc_without_port_budgets
 rename ::repair_timing_helper ::top_stock_repair_timing_helper
 proc ::repair_timing_helper {args} {
+  if {![info exists ::top_budgets_read]} {
+    read_port_budgets $::env(TOP_TIMING_SDC)
+    set ::top_budgets_read 1
+  }
   ::top_stock_repair_timing_helper -max_iterations $::env(TOP_GRT_REPAIR_ITERATIONS) {*}$args
 }

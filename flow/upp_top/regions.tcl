@@ -9,8 +9,9 @@ set ::top_by_partition {^u_(?:bf_skid|reset_part)(\d+)[/.]}
 set ::top_steer_by_partition {^u_cp_steer[/.](?:part_valid|part_up|return_q)\\?\[(\d+)\\?\]}
 # The decoder's pin register copies stand between the pins and their columns: the
 # copies for columns 0 and 1 in column 1's region, those for 2 and 3 in column 2's.
-# With one pin register at the centre, column 0's word crossed 430 um in one
-# cycle (-71.8 ps at SS in the second top sign-off).
+# With one register at the centre, column 0's word crossed 430 um in one cycle
+# (-71.8 ps at SS in the second top sign-off); with all four copies at the centre,
+# their 384 nets along the spine overflowed it on M6.
 set ::top_steer_copy {^u_cp_steer[/.]g_pin_copy\\?\[(\d+)\\?\]}
 set ::top_by_carrier {^u_(?:eg_merge|reset_column)(\d+)[/.]|^u_cp_steer[/.]g_column\\?\[(\d+)\\?\]}
 set ::top_at_center {^u_}
