@@ -545,7 +545,30 @@ Power and IR are computed at SS, 0.63 V, 100 C. The requirement is a static
 drop of at most 3% per rail at 1.25 times burst power. Drop is linear in
 current, so we hold 2.4% (3% divided by 1.25) at the peak workload's power,
 which is the stricter bar whenever the peak draws more than the burst. The levels' drops add, so the budget
-is shared as 1.9% at the top and 0.5% in each partition. The top is fed from
+is shared as 1.9% at the top and 0.5% in each partition.
+
+The bar holds only if the peak workload draws at least 1.25 times the burst
+power, which the power reports of both levels show, each from one set of bench
+runs on its final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - burst
+     - peak
+     - peak over burst
+     - run
+   * - partition
+     - 30.28 mW
+     - 47.09 mW
+     - 1.56
+     - runs/upp_part_route_3.rst (``make power-report-part``)
+   * - top
+     - 263.6 mW
+     - 399.2 mW
+     - 1.51
+     - runs/upp_top_signoff_2.rst (``make power-report-top``, second top) The top is fed from
 M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.
 

@@ -10,3 +10,10 @@ export ECO_HOLD_MARGIN_PS = 6
 export ECO_PADDING_SITES = 1
 export ECO_CLEAR_UM      = 2.0
 export ECO_CLEAR_PINS    = 16
+
+# Threshold-voltage swaps (eco_swap.tcl): hold and setup that a swap must leave,
+# and the register clock-pin slew at SS over which a clock driver is swapped.
+# Sign-off allows 60 ps at TT, where routed clock pins read a little faster.
+export ECO_SWAP_HOLD_PS        = 5
+export ECO_SWAP_SETUP_PS       = 10
+export ECO_SWAP_CLOCK_SLEW_PS  = 60

@@ -110,6 +110,7 @@ PART_CTS_ODB    = $(UPP_PART_RESULTS)/4_cts.odb
 PART_GRT_ODB    = $(UPP_PART_RESULTS)/5_1_grt.odb
 PART_ROUTED_ODB = $(UPP_PART_RESULTS)/5_route.odb
 PART_ECO_ODB    = $(UPP_PART_RESULTS)/5_4_eco.odb
+PART_SWAP_ODB   = $(UPP_PART_RESULTS)/5_5_swap.odb
 PART_FINAL_ODB  = $(UPP_PART_RESULTS)/6_final.odb
 PART_FINAL_GDS  = $(UPP_PART_RESULTS)/6_final.gds
 PART_VIEW_CORNERS = slow typical fast
@@ -127,7 +128,10 @@ UPP_PART_ROUTE_INPUTS = $(UPP_PART_STAMPS)/cts.sha \
 UPP_PART_ECO_INPUTS = $(UPP_PART_STAMPS)/route.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/eco.mk upp_part/eco_extract.tcl upp_part/eco.tcl \
     common/port_budgets.tcl)
-UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/eco.sha \
+UPP_PART_SWAP_INPUTS = $(UPP_PART_STAMPS)/route.sha \
+  $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/eco.mk upp_part/eco_extract.tcl upp_part/eco_swap.tcl \
+    common/port_budgets.tcl)
+UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/swap.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/final.mk upp_part/post_final_report.tcl \
     common/port_budgets.tcl common/slack_report.tcl)
 UPP_PART_VIEWS_INPUTS = $(UPP_PART_STAMPS)/final.sha \
@@ -142,7 +146,7 @@ UPP_PART_VIEW_LIBS_slow    = WC_NLDM_LIB_FILES
 UPP_PART_VIEW_LIBS_typical = TC_NLDM_LIB_FILES
 UPP_PART_VIEW_LIBS_fast    = BC_NLDM_LIB_FILES
 
-.PHONY: part-cts part-grt part-route part-eco part-final part-views
+.PHONY: part-cts part-grt part-route part-eco part-swap part-final part-views
 
 $(UPP_PART_STAMPS)/cts.sha: $(UPP_PART_STAMPS)/place.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_CTS_INPUTS))
@@ -150,7 +154,9 @@ $(UPP_PART_STAMPS)/route.sha: $(UPP_PART_STAMPS)/cts.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ROUTE_INPUTS))
 $(UPP_PART_STAMPS)/eco.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ECO_INPUTS))
-$(UPP_PART_STAMPS)/final.sha: $(UPP_PART_STAMPS)/eco.sha upp_part-hash
+$(UPP_PART_STAMPS)/swap.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
+	$(call upp_part_hash,$(UPP_PART_SWAP_INPUTS))
+$(UPP_PART_STAMPS)/final.sha: $(UPP_PART_STAMPS)/swap.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_FINAL_INPUTS))
 $(UPP_PART_STAMPS)/views.sha: $(UPP_PART_STAMPS)/final.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_VIEWS_INPUTS))
@@ -166,15 +172,23 @@ $(PART_ROUTED_ODB): $(PART_GRT_ODB)
 	$(UPP_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Hold repair on the routed database, against its extracted parasitics. Only the
-# nets whose pins it changes are routed again, and the final stage starts from its
-# database in place of the stock fill step's copy of the routed one.
+# nets whose pins it changes are routed again. On run 3 it added 38 cells and
+# rebuilt 75 nets, and detailed routing then stood at 824 and 763 violations, M1
+# and M2 spacing, after two iterations (runs/upp_part_route_3.rst), so the final
+# stage does not use it.
 $(PART_ECO_ODB): $(UPP_PART_STAMPS)/eco.sha $(PART_ROUTED_ODB)
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_ECO_ODB)
+# Threshold-voltage swaps on the routed database for the last hold and clock slew
+# misses, which change no wire; the final stage starts from its database.
+$(PART_SWAP_ODB): $(UPP_PART_STAMPS)/swap.sha $(PART_ROUTED_ODB)
+	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
+
+$(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_SWAP_ODB)
 	$(UPP_PART_ORFS) do-6_1_fill do-6_1_fill.sdc
-	cp $(PART_ECO_ODB) $(UPP_PART_RESULTS)/6_1_fill.odb
+	cp $(PART_SWAP_ODB) $(UPP_PART_RESULTS)/6_1_fill.odb
 	$(UPP_PART_ORFS) do-6_final.sdc do-6_report elapsed
 	$(UPP_PART_ORFS) do-gds
 
@@ -208,14 +222,18 @@ part-cts: $(PART_CTS_ODB)
 part-grt: $(PART_GRT_ODB)
 part-route: $(PART_ROUTED_ODB)
 part-eco: $(PART_ECO_ODB)
+part-swap: $(PART_SWAP_ODB)
 part-final: $(PART_FINAL_GDS)
 part-views: $(PART_VIEW_FILES)
 
-# Layout picture of the final GDS for the README and the run records
-$(UPP_PART_ROOT)/runs/upp_part_layout.png: $(PART_FINAL_GDS) $(UPP_PART_ROOT)/flow/common/layout_image.py
+# Layout picture of the final GDS for the README and the run records: M2 to M6,
+# each SRAM outlined and named after its g_sram index
+$(UPP_PART_ROOT)/runs/upp_part_layout.png: $(PART_FINAL_GDS) $(UPP_PART_RESULTS)/6_final.def \
+  $(UPP_PART_ROOT)/flow/common/layout_image.py
 	cd $(UPP_PART_ROOT) && timeout 600 klayout -zz -rd gds=$(PART_FINAL_GDS) \
+	  -rd def_file=$(UPP_PART_RESULTS)/6_final.def -rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd size=900x450 \
-	  -rd layers=20,30,40,50,60 -r flow/common/layout_image.py
+	  -rd layers=20,30,40,50,60 -rd label='(g_sram\[[0-9]+\])' -r flow/common/layout_image.py
 
 .PHONY: part-image
 part-image: $(UPP_PART_ROOT)/runs/upp_part_layout.png

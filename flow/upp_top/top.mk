@@ -153,9 +153,11 @@ $(TOP_OUT)/upp_top_%.sdc: constraints/upp_top_%.sdc $(TOP_FINAL_GDS)
 top-views: $(TOP_VIEWS)
 
 # Layout picture of the final GDS for the README and the run records: signal
-# layers M2 to M7, without the M8 and M9 supply straps
-runs/upp_top_layout.png: $(TOP_FINAL_GDS) flow/common/layout_image.py
+# layers M2 to M7, without the M8 and M9 supply straps, and each partition outlined
+# and named
+runs/upp_top_layout.png: $(TOP_FINAL_GDS) $(TOP_RESULTS)/6_final.def flow/common/layout_image.py
 	timeout 900 klayout -zz -rd gds=$(TOP_FINAL_GDS) \
+	  -rd def_file=$(TOP_RESULTS)/6_final.def -rd lef=$(PART_VIEWS)/upp_part.lef \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd size=1150x305 \
 	  -rd layers=20,30,40,50,60,70 -r flow/common/layout_image.py
 

@@ -1,6 +1,43 @@
-// Behavioural models of the two kit cells that the RTL instantiates, for Icarus,
-// which cannot read the kit's specify blocks. Unknown inputs give unknown outputs.
+// Behavioural models of the kit cells that the RTL instantiates (the clock gate in
+// the sizes that the tree step may choose, and the SRAM), for Icarus, which cannot
+// read the kit's specify blocks. Unknown inputs give unknown outputs.
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable_latch;
