@@ -43,29 +43,35 @@ foreach pin [all_registers -clock_pins] {
 utl::info FLW 9643 "$swaps clock drivers swapped for slew."
 
 # Hold: a cell on the worst hold path to each endpoint under ECO_SWAP_HOLD_PS
-# takes its slower twin, as long as setup through it keeps ECO_SWAP_SETUP_PS.
+# takes its slower twin, as long as setup through it keeps ECO_SWAP_SETUP_PS. A
+# swap invalidates the timing paths found before it, so the endpoints are taken
+# by name first and each path is read into names before any swap on it.
+set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $::env(ECO_SWAP_HOLD_PS) \
+    -group_path_count 1000 -endpoint_path_count 1] { get_full_name [get_property $path endpoint] }]
 set swaps 0
-foreach path [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_SWAP_HOLD_PS)}] \
-    -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
+foreach endpoint $endpoints {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
+  set drivers {}
   foreach point [get_property $path points] {
-    if {[get_property $path slack] >= $::env(ECO_SWAP_HOLD_PS)} { break }
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} { continue }
-    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach name $drivers {
+    if {[get_property [get_pins $endpoint] slack_min] >= $::env(ECO_SWAP_HOLD_PS)} { break }
+    set cell [get_cells $name]
     set master [get_property $cell ref_name]
     set wanted [twin $master $slower]
     if {$wanted eq ""} { continue }
-    replace_cell [get_full_name $cell] $wanted
-    set setup [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    replace_cell $name $wanted
+    set setup [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_max]
     if {$setup < $::env(ECO_SWAP_SETUP_PS)} {
-      replace_cell [get_full_name $cell] [lindex [get_lib_cells */$master] 0]
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
       continue
     }
     incr swaps
-    utl::info FLW 9640 [format "%s to %s for hold at %s." [get_full_name $cell] \
-      [get_property $wanted name] [get_full_name $endpoint]]
-    set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+    utl::info FLW 9640 "$name to [get_property $wanted name] for hold at $endpoint."
   }
 }
 utl::info FLW 9641 "$swaps cells swapped for hold."
