@@ -258,3 +258,27 @@ the cause, the fix and the report lines.
      - 0
      - 
      - 506,807 um; clock arrivals -21.3 to +22.2 ps about the mean at SS
+   * - upp_part_route_3 (run 3 routed; threshold-voltage swaps; sign-off every group)
+     - GDS and views; FAIL on clocks alone (clock slew on one leaf net)
+     - met (sign-off, every corner)
+     - 0
+     - met (sign-off; -2.7 ps at FF on two SRAM pins before the swaps)
+     - 
+     - 0 (drc passes)
+     - 52.70%; 407,623 um
+   * - upp_top_grt_6 (v3 trials: pin register copies, gates centred, budgets per stage)
+     - global route failed, 287 overflow on M6
+     - -34.0 ps (after the tree)
+     - -0.18 ns
+     - -38.3 ps (after the tree)
+     - 287
+     - 
+     - 727,021 um
+   * - upp_top_grt_7 (v4 on the partition's run 3 views)
+     - global route, repair still running at the end of the pass
+     - -34.6 ps (scan outputs, on the global routes)
+     - 
+     - -19.0 ps, TNS -0.86 ns after 2,700 repair iterations (-57.7 ps before)
+     - 0
+     - 
+     - 694,317 um; 3,947 hold buffers after the tree
