@@ -561,15 +561,16 @@ runs on its final layout:
      - run
    * - partition
      - 30.28 mW
-     - 47.09 mW
+     - 47.10 mW
      - 1.56
      - runs/upp_part_route_3.rst (``make power-report-part``)
    * - top
      - 263.6 mW
      - 399.2 mW
      - 1.51
-     - runs/upp_top_signoff_2.rst (``make power-report-top``, second top) The top is fed from
-M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
+     - runs/upp_top_signoff_2.rst (``make power-report-top``, second top)
+
+The top is fed from M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.
 
 The SRAMs' share is an estimate (5 mW a cycle enabled, 0.2 mW disabled):
