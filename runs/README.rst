@@ -275,10 +275,10 @@ the cause, the fix and the report lines.
      - 
      - 727,021 um
    * - upp_top_grt_7 (v4 on the partition's run 3 views)
-     - global route, repair still running at the end of the pass
-     - -34.6 ps (scan outputs, on the global routes)
-     - 
-     - -19.0 ps, TNS -0.86 ns after 2,700 repair iterations (-57.7 ps before)
+     - global route
+     - -34.6 ps (scan outputs); registers -6.2 ps
+     - -0.14 ns
+     - -22.1 ps (-57.7 ps before the repair)
      - 0
      - 
      - 694,317 um; 3,947 hold buffers after the tree
