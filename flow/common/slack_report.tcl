@@ -10,13 +10,18 @@ proc report_corner_slack {} {
 }
 
 # Clock arrival of the registers on port paths against the mean of all registers,
-# at each corner, as sign-off's port skew reads it
-proc report_port_skew {limit_ps} {
+# at each corner, as sign-off's port skew reads it. The flow's SDC leaves scan_en
+# free, while both sign-off modes hold it by case analysis, so its paths (to every
+# scan flop) are left out.
+proc report_port_skew {limit_ps {held_inputs {scan_en}}} {
   lassign [::clock_arrival::measure [get_property [lindex [all_clocks] 0] name]] name pins means
   set clock_pins {}
   dict for {pin corners} $pins { dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin }
   set port_registers {}
-  set inputs [all_inputs -no_clocks]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $held_inputs} { lappend inputs $port }
+  }
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set cell [get_full_name [get_cells -quiet -of_objects [get_property $path endpoint]]]
     if {[dict exists $clock_pins $cell]} { dict set port_registers $cell [dict get $clock_pins $cell] }

@@ -1,4 +1,5 @@
-# upp_part ECO on the routed database: hold repair against extracted parasitics
+# upp_part ECO on the routed database: long clock leaves split, then hold repair
+# against extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -33,6 +34,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 
+# Long clock leaves
+# Run 3's leaf clknet_4_11__leaf_clk_regs reached seven read-control registers of
+# u_grid beside one another and an eighth 70 um beyond them: 79.9 ps of slew at
+# SS on that pin and 62 to 63 ps on the others, and sign-off read 75.9 ps at TT
+# against 60 (runs/upp_part_route_3.rst). Such a leaf is split at the gap
+# between its loads (flow/common/clock_leaves.tcl).
+source $::env(PART_ROOT)/flow/common/clock_gates.tcl
+source $::env(PART_ROOT)/flow/common/clock_leaves.tcl
+lassign [split_leaf_nets $::env(ECO_LEAF_SLEW_PS) _split] split_nets split_cells
+set split {}
+foreach name $split_nets { dict set split $name 1 }
+utl::info FLW 9621 "[llength $split_cells] clock leaves split."
+
 # Nets that keep their wires
 # The repair must not buffer the clock nets or scan_en: their wires stay as routed,
 # and in the third ECO a rebuilt scan_en net took the router from 754 to 25,176
@@ -62,9 +76,15 @@ utl::info FLW 9607 "[dict size $kept] clock and scan enable nets keep their wire
 # their pins lost access and detailed routing stalled near them.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+# The flow's own cell bars hold here too: without them the first ECO with split
+# leaves put an HB4xp67 delay cell (153 ps at SS) on a net that also fed two
+# egress data registers, which then missed setup by 19.2 ps (runs/upp_part_eco_4.rst).
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
 unset_dont_touch $kept_nets
-set added [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]} }]
+set added [concat $split_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
+}]]
 utl::info FLW 9606 "[llength $added] cells added by the repairs."
 if {[llength $added]} {
   set_placement_padding -instances [get_cells $added] -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
@@ -80,7 +100,9 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
   if {[dict exists $net_pins [$net getName]] && [dict get $net_pins [$net getName]] eq $now} { continue }
-  if {[dict exists $kept [$net getName]]} { error "[$net getName] changed in the repair." }
+  if {[dict exists $kept [$net getName]] && ![dict exists $split [$net getName]]} {
+    error "[$net getName] changed in the repair."
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -1,14 +1,12 @@
-# upp_part ECO by threshold-voltage swaps on the routed database
+# upp_part ECO by threshold-voltage swaps on the ECO's routed database
 # A cell and its twins in the other threshold voltages share their layout, so a
-# swap changes no wire. Run 3's routed database missed hold by 2.7 ps on two SRAM
-# address pins and clock slew at TT on six register clock pins of one leaf net,
-# while every ECO that rebuilt nets stopped in detailed routing
-# (runs/upp_part_route_3.rst).
+# swap changes no wire. On run 3's routed database, swaps took the last hold
+# misses (-2.7 ps on two SRAM address pins) to +5.1 ps (runs/upp_part_route_3.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_4_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_swap.spef
 }
 source $::env(PART_ROOT)/flow/common/port_budgets.tcl
 read_port_budgets $::env(PART_TIMING_SDC)

@@ -127,8 +127,8 @@ UPP_PART_ROUTE_INPUTS = $(UPP_PART_STAMPS)/cts.sha \
     upp_part/post_global_route.tcl common/port_budgets.tcl)
 UPP_PART_ECO_INPUTS = $(UPP_PART_STAMPS)/route.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/eco.mk upp_part/eco_extract.tcl upp_part/eco.tcl \
-    common/port_budgets.tcl)
-UPP_PART_SWAP_INPUTS = $(UPP_PART_STAMPS)/route.sha \
+    common/port_budgets.tcl common/clock_gates.tcl common/clock_leaves.tcl)
+UPP_PART_SWAP_INPUTS = $(UPP_PART_STAMPS)/eco.sha \
   $(addprefix $(UPP_PART_ROOT)/flow/, upp_part/eco.mk upp_part/eco_extract.tcl upp_part/eco_swap.tcl \
     common/port_budgets.tcl)
 UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/swap.sha \
@@ -154,7 +154,7 @@ $(UPP_PART_STAMPS)/route.sha: $(UPP_PART_STAMPS)/cts.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ROUTE_INPUTS))
 $(UPP_PART_STAMPS)/eco.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_ECO_INPUTS))
-$(UPP_PART_STAMPS)/swap.sha: $(UPP_PART_STAMPS)/route.sha upp_part-hash
+$(UPP_PART_STAMPS)/swap.sha: $(UPP_PART_STAMPS)/eco.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_SWAP_INPUTS))
 $(UPP_PART_STAMPS)/final.sha: $(UPP_PART_STAMPS)/swap.sha upp_part-hash
 	$(call upp_part_hash,$(UPP_PART_FINAL_INPUTS))
@@ -171,19 +171,19 @@ $(PART_GRT_ODB): $(UPP_PART_STAMPS)/route.sha $(PART_CTS_ODB)
 $(PART_ROUTED_ODB): $(PART_GRT_ODB)
 	$(UPP_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold repair on the routed database, against its extracted parasitics. Only the
-# nets whose pins it changes are routed again. On run 3 it added 38 cells and
-# rebuilt 75 nets, and detailed routing then stood at 824 and 763 violations, M1
-# and M2 spacing, after two iterations (runs/upp_part_route_3.rst), so the final
-# stage does not use it.
+# ECO on the routed database, against its extracted parasitics: long clock leaves
+# split, then hold repair. Only the nets whose pins it changes lose their wires,
+# and detailed routing then runs to the end of its schedule.
 $(PART_ECO_ODB): $(UPP_PART_STAMPS)/eco.sha $(PART_ROUTED_ODB)
-	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco.spef
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Threshold-voltage swaps on the routed database for the last hold and clock slew
+# Threshold-voltage swaps on the ECO's database for the last hold and clock slew
 # misses, which change no wire; the final stage starts from its database.
-$(PART_SWAP_ODB): $(UPP_PART_STAMPS)/swap.sha $(PART_ROUTED_ODB)
-	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+$(PART_SWAP_ODB): $(UPP_PART_STAMPS)/swap.sha $(PART_ECO_ODB)
+	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_swap_extract \
+	  ECO_EXTRACT_ODB=5_4_eco.odb ECO_EXTRACT_SPEF=5_5_swap.spef
 	$(UPP_PART_ORFS) run RUN_SCRIPT=$(UPP_PART_ROOT)/flow/upp_part/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
 
 $(PART_FINAL_GDS): $(UPP_PART_STAMPS)/final.sha $(PART_SWAP_ODB)

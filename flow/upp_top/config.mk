@@ -92,6 +92,8 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 # The top's own chains 96 to 105, stitched once the flops have places; the 12 chains of
 # each partition go straight to their ports in the RTL.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+# Buffer beside each partition pin that drives a top output (pin_buffers.tcl)
+export TOP_PIN_BUFFER = BUFx6f_ASAP7_75t_L
 export TOP_PART_CHAINS = 12
 export TOP_SCAN_CHAINS = 10
 export TOP_SCAN_FIRST = 96
@@ -128,7 +130,13 @@ export TOP_GATE_SLEW_PS = 45
 export TOP_LEAF_SLEW_PS = 45
 export TOP_LEAF_SINKS = 8
 export TOP_LEAF_SPAN_UM = 20
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_CLOCK_BUFFER)
+# Sink clusters of at most 10 registers within 20 um. With the builder's own sizes,
+# the ready and valid registers of the egress merges and skid banks came 35 to 56
+# ps after the spine's mean before any trim, and 69 port registers missed the port
+# skew limit after the tree; with these, the worst of them stood 22 to 42 ps after
+# it and four missed (runs/upp_top_grt_8.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_CLOCK_BUFFER) \
+  -sink_clustering_size 10 -sink_clustering_max_diameter 20
 
 # Timing repair after the tree
 # Port delays refer to the mean clock arrival, so the SDC is read again once the tree

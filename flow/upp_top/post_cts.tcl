@@ -42,41 +42,65 @@ set gates [centre_clock_gates $register_pins $buffer_master $::env(TOP_GATE_SKEW
 # Ungated registers to the mean arrival
 # The builder pads the ungated branches with chains of single-load buffers to match
 # the gated ones, and the valid, ready and reset registers at their ends came 45 to
-# 88 ps after the mean. A late ungated register moves up past one buffer of its
-# chain a round, and an early one gets one more stage; a move that leaves it further
-# from the mean is taken back, and that register stays where it is.
+# 88 ps after the mean. An early register gets one more stage beside it, shared by
+# the early registers of its net. Where the registers of a net are on average late,
+# the net skips one buffer of the chain above it: its driver takes its input from
+# the chain one buffer further up, provided that buffer drives nothing else, so no
+# other net's load or arrival changes. A move that leaves the registers further
+# from the mean is taken back, and that net or register stays where it is.
+# The first form moved a late register up onto its driver's input net. That net's
+# other loads then slowed, and the second egress merge's ready registers went from
+# 56 to 150 ps after the mean at SS (runs/upp_top_grt_8.rst).
+proc ungated_offset {pins mean} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise] - $mean}] }
+  return [expr {$total / [llength $pins]}]
+}
 set ungated {}
 foreach pin $register_pins {
   set iterm [sta::sta_to_db_pin $pin]
   if {![llength [clock_pin_gates $iterm]]} { lappend ungated $pin }
 }
 set register_moves {}
+set frozen_nets {}
 for {set round 1} {$round <= $::env(TOP_GATE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   set mean [mean_arrival $register_pins]
-  set undo {}
   set early_pins {}
+  set late_nets {}
   foreach pin $ungated {
     set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
     set iterm [sta::sta_to_db_pin $pin]
     set name [get_full_name $pin]
-    set direction [expr {[dict exists $register_moves $name] ? [dict get $register_moves $name] : ""}]
-    if {$direction eq "back"} { continue }
-    if {$offset > $::env(TOP_GATE_SKEW_PS) && $direction ne "down"} {
-      set net [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} { continue }
-      set parent [[[$driver getInst] findITerm A] getNet]
-      set parent_driver [$parent getFirstOutput]
-      if {$parent_driver eq "NULL" || ![is_buffer_inst [$parent_driver getInst]]} { continue }
-      $iterm disconnect
-      $iterm connect $parent
-      lappend undo [list $iterm $net $pin $offset]
-      dict set register_moves $name up
-    } elseif {$offset < -$::env(TOP_GATE_SKEW_PS) && $direction ne "up"} {
+    if {[dict exists $register_moves $name]} { continue }
+    if {$offset < -$::env(TOP_GATE_SKEW_PS)} {
       dict lappend early_pins [$iterm getNet] $iterm
       dict set register_moves $name down
+    } else {
+      dict lappend late_nets [[$iterm getNet] getName] $pin
     }
+  }
+
+  # Late nets skip one chain buffer.
+  set undo {}
+  dict for {net_name pins} $late_nets {
+    if {[dict exists $frozen_nets $net_name]} { continue }
+    set offset [ungated_offset $pins $mean]
+    if {$offset <= $::env(TOP_GATE_SKEW_PS)} { continue }
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} { continue }
+    set input [[[$driver getInst] findITerm A] getNet]
+    set loads 0
+    foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    set chain [$input getFirstOutput]
+    if {$loads != 1 || $chain eq "NULL" || ![is_buffer_inst [$chain getInst]]} { continue }
+    set chain_input [[$chain getInst] findITerm A]
+    set above [$chain_input getNet]
+    set driver_input [[$driver getInst] findITerm A]
+    $chain_input disconnect
+    $driver_input disconnect
+    $driver_input connect $above
+    lappend undo [list $net_name $driver_input $input $chain_input $above $pins $offset]
   }
 
   # The early registers of a net share one more stage beside them.
@@ -102,21 +126,22 @@ for {set round 1} {$round <= $::env(TOP_GATE_ROUNDS)} {incr round} {
     [$stage findITerm Y] connect $stage_net
     incr early
   }
-  utl::info FLW 200 [format "Ungated round %d: mean arrival %.1f ps; %d nets of early registers, %d late registers." \
+  utl::info FLW 200 [format "Ungated round %d: mean arrival %.1f ps; %d nets of early registers, %d late nets skip a buffer." \
     $round $mean $early [llength $undo]]
   if {!$early && ![llength $undo]} { break }
   estimate_parasitics -placement
   set restored 0
   foreach entry $undo {
-    lassign $entry iterm old_net pin before
-    if {abs([get_property $pin arrival_max_rise] - $mean) > abs($before)} {
-      $iterm disconnect
-      $iterm connect $old_net
-      dict set register_moves [get_full_name $pin] back
+    lassign $entry net_name driver_input old_input chain_input above pins before
+    if {abs([ungated_offset $pins $mean]) > abs($before)} {
+      $driver_input disconnect
+      $driver_input connect $old_input
+      $chain_input connect $above
+      dict set frozen_nets $net_name 1
       incr restored
     }
   }
-  if {$restored} { utl::info FLW 201 "Took back $restored of [llength $undo] register moves." }
+  if {$restored} { utl::info FLW 201 "Took back $restored of [llength $undo] skipped buffers." }
 }
 utl::info FLW 199 "[remove_unloaded_buffers] clock buffers without loads removed"
 
@@ -126,23 +151,41 @@ utl::info FLW 202 "[size_clock_gates $gates $::env(TOP_GATE_SLEW_PS)] clock gate
 
 # Slow leaf nets
 # Some of the tree's last stages drive registers spread along the spine (up to 23
-# over 100 um), with 120 to 240 ps of slew at SS. The loads of such a net are split
-# along x into groups of at most TOP_LEAF_SINKS within TOP_LEAF_SPAN_UM, and each
-# group gets its own buffer at its centre, so every register on the net sees one
-# more stage.
+# over 100 um), with 120 to 240 ps of slew at SS. The register loads of such a net
+# are split along x into groups of at most TOP_LEAF_SINKS within TOP_LEAF_SPAN_UM.
+# The group nearest the net's driver stays on it; each other group gets a copy of
+# the driver at its centre, fed from the driver's own input net, so that no
+# register gains a stage and the moves to the mean above still hold.
+# An earlier form put a buffer in series at each group's centre and grouped every
+# load, buffers too. Run ahead of the moves, it left the split registers up to
+# 127 ps after the mean at SS, since a buffer at the far end of a long net adds
+# its wire's slew to its own delay; run after them, as at first, nets split again
+# below the ones above them stacked up to three such buffers (182 ps); either way
+# some 65 port registers missed the port skew limit (runs/upp_top_grt_8.rst).
+estimate_parasitics -placement
 set leaf_nets {}
 foreach pin $register_pins {
   if {[get_property $pin slew_max] > $::env(TOP_LEAF_SLEW_PS)} {
-    set net [get_nets -of_objects $pin]
-    dict set leaf_nets [get_full_name $net] $net
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set leaf_nets [$net getName] $net
   }
 }
-set leaf_buffers 0
+set leaf_copies 0
 dict for {name net} $leaf_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} { continue }
+  set driver [$driver getInst]
+  set input NULL
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
   set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list $x $y $pin]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[is_buffer_inst [$iterm getInst]] || [is_gate_inst [$iterm getInst]]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
   }
   set groups {}
   set group {}
@@ -156,6 +199,8 @@ dict for {name net} $leaf_nets {
   }
   lappend groups $group
   foreach group $groups {
+    # insert_buffer takes no single load (EST-0104): such a register stays.
+    if {[llength $group] < 2} { continue }
     set x 0
     set y 0
     foreach load $group {
@@ -163,17 +208,21 @@ dict for {name net} $leaf_nets {
       incr y [lindex $load 1]
     }
     set count [llength $group]
-    insert_buffer -buffer_cell $::env(CTS_CLOCK_BUFFER) -load_pins [lmap load $group { lindex $load 2 }] \
+    set pins [lmap load $group {
+      set iterm [lindex $load 2]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $::env(CTS_CLOCK_BUFFER) -load_pins $pins \
       -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-      -buffer_name clock_leaf_$leaf_buffers -net_name clock_leaf_$leaf_buffers
-    [[sta::sta_to_db_pin [lindex $group 0 2]] getNet] setSigType CLOCK
-    incr leaf_buffers
+      -buffer_name clock_leaf_$leaf_copies -net_name clock_leaf_$leaf_copies
+    [[lindex $group 0 2] getNet] setSigType CLOCK
+    incr leaf_copies
   }
 }
 estimate_parasitics -placement
 set mean [mean_arrival $register_pins]
 utl::info FLW 198 [format "%d slow leaf nets split with %d buffers; spine mean arrival %.1f ps" \
-  [dict size $leaf_nets] $leaf_buffers $mean]
+  [dict size $leaf_nets] $leaf_copies $mean]
 
 # A partition's insertion delay is the max_clock_tree_path of its clock pin in the
 # slow Liberty view. Without one the partition is taken to have none.

@@ -32,7 +32,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(abspath flow/common/scan.tcl fl
     tapcell.tcl regions.tcl scan_swap.tcl bump_pins.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha \
   $(addprefix $(TOP_HOOKS)/, port_buffers.tcl post_global_place.tcl scan_stitch.tcl scan_enable_tree.tcl \
-    release_regions.tcl check_channels.tcl)
+    pin_buffers.tcl release_regions.tcl check_channels.tcl) $(abspath flow/common/clock_gates.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha \
   $(abspath flow/common/scan.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl) \
   $(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl)
