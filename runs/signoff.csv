@@ -6,18 +6,18 @@ upp_part,bench_short_section_re_per_kcycle,2500
 upp_part,bench_sparse_min_re_per_kcycle,3033
 upp_part,bench_window_end_ns,4992
 upp_part,bench_window_start_ns,1696
-upp_part,cell_area_um2,7959.09
+upp_part,cell_area_um2,7962.91
 upp_part,core_area_um2,36741.6
 upp_part,die_area_um2,37625.7
 upp_part,excepted_endpoints,0
 upp_part,exceptions,3
-upp_part,hold_slack_ns,0.005066
+upp_part,hold_slack_ns,0.005306
 upp_part,period_ns,1
-upp_part,power_mw,47.4054
-upp_part,setup_slack_ns,0.004535
+upp_part,power_mw,47.4178
+upp_part,setup_slack_ns,0.003339
 upp_part,synth_cells,47651
 upp_part,timed_endpoints,35611
-upp_part,wire_length_um,407623
+upp_part,wire_length_um,407798
 upp_top,bench_dense_re_per_kcycle,3974
 upp_top,bench_first_payload_cycles,20
 upp_top,bench_peak_re_per_kcycle,3975
