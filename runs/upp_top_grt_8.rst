@@ -114,3 +114,52 @@ registers a buffer whose input sees the long net's slew, so they come later;
 leaving it whole leaves the slew. Neither limit is met by any of these forms.
 v6 goes on to global route, as the form with the fewest hold buffers and
 slow clock pins; its port skew stays open.
+
+Global route of v6
+------------------
+
+``make top-grt`` on 8 threads on the partition's run 3 views (a frozen copy,
+the views committed at d3eea73), with the 96 pin buffers
+(``[INFO FLW-0230] 96 partition pins that drive top outputs got a buffer
+beside them.``). After the tree::
+
+    [INFO FLW-0198] 21 slow leaf nets split with 34 buffers; spine mean arrival 787.2 ps
+    [INFO FLW-0192] partitions u_part4 u_part5: 5 repeaters and 7 delay stages; hold slack into the pins 1.4 ps, out of them -14.7 ps
+    [INFO FLW-0192] partitions u_part6 u_part7: 9 repeaters and 0 delay stages; hold slack into the pins -14.6 ps, out of them -3.5 ps
+    [INFO RSZ-0032] Inserted 995 hold buffers.
+
+Global routing has no overflow (697,103 um, 9.73% of the resources). The
+repair on the global routes took hold from -75.9 ps (TNS -19.2 ns) to -39.9 ps
+(TNS -0.77 ns) with 1,037 buffers in 53 minutes and left::
+
+    worst slack max -32.64
+    worst slack min -38.99
+    _21669_/ENA (ICGx1_ASAP7_75t_R)      1478.47 1511.11  -32.64 (VIOLATED)
+    u_cp_steer.g_column[2].data_q[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  547.84  508.85  -38.99 (VIOLATED)
+    [INFO FLW-9540] Port skew at slow: worst 120.3 ps (u_eg_merge2.part_ready[1]$_SDFF_PN0_), 57 of 3902 port registers over 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the global routes
+     - v4 (runs/upp_top_grt_7.rst)
+     - v6
+   * - worst setup
+     - -34.6 ps, ``scan_out[59]``
+     - -32.6 ps, a clock gate's enable; scan outputs met
+   * - worst hold
+     - -22.1 ps
+     - -39.0 ps
+   * - hold buffers after the tree
+     - 3,947
+     - 995
+   * - port registers over 50 ps at SS, scan_en left out
+     - 65 (worst 191.1 ps)
+     - 57 (worst 120.3 ps)
+   * - overflow, wire
+     - 0, 694,317 um
+     - 0, 697,103 um
+
+The top goes on to detailed routing with these misses known: no attempt here
+met port skew, and the hold and gate-enable misses are left to the repair on
+the routed database and to sign-off's figures.
