@@ -282,3 +282,19 @@ the cause, the fix and the report lines.
      - 0
      - 
      - 694,317 um; 3,947 hold buffers after the tree
+   * - upp_part_eco_4 (run 3 with long clock leaves split and hold repaired on the routed database)
+     - GDS and views; SIGNOFF PASS (sign-off, every group, at 675d169 with this run's views)
+     - +3.3 ps (sign-off, SS)
+     - 0
+     - +5.3 ps (sign-off, FF)
+     - 
+     - 0 (router and drc)
+     - 52.71%; 407,798 um; clock slew 51.3 ps
+   * - upp_top_grt_8 (v6: sink clusters of 10 within 20 um, pin buffers for the scan outputs)
+     - global route
+     - -32.6 ps (a clock gate's enable); scan outputs met
+     - -0.09 ns
+     - -39.0 ps (-75.9 ps before the repair)
+     - 0
+     - 
+     - 697,103 um; 995 hold buffers after the tree; 57 port registers over 50 ps
