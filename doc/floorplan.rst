@@ -197,6 +197,13 @@ inserts itself ahead of global placement for that reason. The regions guide
 global placement only. The legalizer failed on them (DPL-0017 on cells well
 inside a region), so they are removed before detailed placement.
 
+A partition output that goes straight to a top port, as each ``scan_out`` pin
+does, also gets a buffer placed beside its partition pin after global
+placement (``flow/upp_top/pin_buffers.tcl``), so that the partition does not
+drive the run down to the south margin itself. Without it, ``u_part4``'s
+``scan_out[11]`` drove 26.8 fF and ``scan_out[59]`` missed its output budget
+by 31.4 ps on the global routes (runs/upp_top_grt_8.rst).
+
 ``scan_en`` reaches 6,221 pins along the whole spine: every scan flop's enable,
 the clock gates' test enables and the partitions' ``scan_en``. The resizer
 alone strung them on one chain of 41 load buffers, with 4.2 ns of delay
@@ -300,26 +307,41 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the south centre, and the tree is built over the spine's
-registers and clock gates, with M5 standing for the tree's wires. A
-partition's own registers are clocked its insertion delay after its clock pin
-(558.6 ps at SS in run 2's slow view, runs/upp_part_route_2.rst), so the pin
-must be reached that much earlier than the spine registers. The tree builder
-puts the partitions on one macro tree with the clock gates and balances them
-all to one arrival, and the gated registers then came 210 ps ahead of the
-ungated ones (runs/upp_top_cts_1.rst). The partitions therefore leave the
-clock net while the tree is built (``flow/upp_top/pre_cts.tcl``), and the
-flow's own script (``flow/upp_top/post_cts.tcl``) finishes the tree in this
-order:
+registers and clock gates, with M5 standing for the tree's wires and sink
+clusters of at most 10 registers within 20 um (``CTS_ARGS``); with the
+builder's own cluster sizes the egress merges' and skid banks' ready and valid
+registers came 35 to 56 ps after the spine's mean before any trim
+(runs/upp_top_grt_8.rst). A partition's own registers are clocked its
+insertion delay after its clock pin (512.4 ps at SS for a rising edge in the
+signed-off partition's slow view, runs/upp_part_eco_4.rst), so the pin must be
+reached that much earlier than the spine registers. The tree builder puts the
+partitions on one macro tree with the clock gates and balances them all to one
+arrival, and the gated registers then came 210 ps ahead of the ungated ones
+(runs/upp_top_cts_1.rst). The partitions therefore leave the clock net while
+the tree is built (``flow/upp_top/pre_cts.tcl``), and the flow's own script
+(``flow/upp_top/post_cts.tcl``) finishes the tree in this order:
 
-1. A clock gate whose registers come more than 25 ps after the spine's mean
-   arrival moves up the tree one buffer at a time. The tree builder's delay
-   stages had put one skid bank's 150 registers about 70 ps late, which failed
-   the port skew limit. Buffers left without loads are removed.
-2. A leaf net whose registers see more than 45 ps of slew at SS is split along
-   the spine into groups of at most 8 loads within 20 um, each with its own
-   buffer. The register tree's last stages drove up to 23 registers spread
-   along the spine, at 84 to 237 ps of slew (runs/upp_top_cts_4.rst).
-3. Each pair of partitions gets its own feed from the clock port: BUFx12
+1. A clock gate whose registers are on average more than 20 ps from the spine's
+   mean arrival moves one buffer down or up the tree a round
+   (``flow/common/clock_gates.tcl``). The tree builder's delay stages had put
+   one skid bank's 150 registers about 70 ps late, which failed the port skew
+   limit.
+2. Early ungated registers of a net share one more stage beside them. A net
+   whose ungated registers are on average late takes its driver's input from
+   one buffer further up the builder's chain of single-load buffers, where
+   that buffer drives nothing else; a move that leaves them further from the
+   mean is taken back. An earlier form moved late registers one by one onto
+   their driver's input net, which slowed that net's other loads (56 to 150 ps
+   after the mean, runs/upp_top_grt_8.rst). Buffers left without loads are
+   removed, and a gate whose output slew at SS exceeds 45 ps is sized up.
+3. A leaf net whose register clock pins see more than 45 ps of slew at SS has
+   its register loads split along the spine into groups of at most 8 within
+   20 um, each behind its own buffer. The register tree's last stages drove up
+   to 23 registers spread along the spine, at 84 to 237 ps of slew
+   (runs/upp_top_cts_4.rst). The split runs after the moves above and leaves
+   buffer loads where they are: run before them, or over every load, it
+   stacked up to three buffers on one register (runs/upp_top_grt_8.rst).
+4. Each pair of partitions gets its own feed from the clock port: BUFx12
    repeaters every 60 um up the channel from the tree's root to the spine and
    along the spine, and one beside the pins. The first feeds stepped along x at
    the root's height, which lies inside the lower partitions, so the legalizer
@@ -330,13 +352,15 @@ order:
    difference between the worst hold slacks into and out of its pins is at
    most 10 ps. Port budgets count from the spine registers' mean arrival, so
    the delay at the root costs no port timing.
-4. The top's ten scan chains are stitched again from their latest clock group
+5. The top's ten scan chains are stitched again from their latest clock group
    to their earliest.
 
-On the partition's run 2 views the tree step put 4 delay stages at the root
-and the spine's mean arrival at 851.7 ps at SS, and it left the worst hold
-slacks into and out of each pair's pins between -6.1 and 27.5 ps on estimated
-wires (runs/upp_top_grt_5.rst).
+On the partition's run 3 views (v6, runs/upp_top_grt_8.rst) the tree step put
+no delay stage at the root, the spine's mean arrival at 787.2 ps at SS, and
+left the worst hold slacks into and out of each pair's pins between -14.7 and
+37.9 ps on estimated wires. The ungated ready, valid and reset registers on
+the builder's long level-4 nets stay late: 57 port registers were more than
+50 ps from the mean on the global routes.
 
 The SDC is read again after the tree, so that the port delays count from the
 mean arrival, and timing is repaired at SS and FF together, without hold margin.

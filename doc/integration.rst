@@ -101,27 +101,29 @@ estimate on the tree database.
      - runs/upp_top_signoff_2.rst
 
 A partition's registers are clocked its insertion delay after its own clock
-pin, which its Liberty views give as ``max_clock_tree_path``:
+pin, which its Liberty views give as ``max_clock_tree_path`` (the latest
+register) and ``min_clock_tree_path`` (the earliest), for a rising and a
+falling edge at the pin. The signed-off partition (run 3 with its ECO,
+runs/upp_part_eco_4.rst; views/upp_part):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - partition run 1
-     - partition run 2
-     - run
+     - max_clock_tree_path, rise / fall
+     - min_clock_tree_path, rise / fall
    * - SS
-     - 566.0 ps
-     - 558.6 ps
-     - runs/upp_part_route_2.rst
-   * - FF
-     - 345.8 ps
-     - 340.3 ps
-     - runs/upp_part_route_2.rst
+     - 512.4 / 571.8 ps
+     - 445.0 / 492.5 ps
    * - TT
-     - to be measured
-     - to be measured
-     - 
+     - 386.3 / 413.6 ps
+     - 334.6 / 356.8 ps
+   * - FF
+     - 314.4 / 327.3 ps
+     - 269.6 / 279.2 ps
+
+Run 2's slow and fast views gave 558.6 ps and 340.3 ps
+(runs/upp_part_route_2.rst).
 
 A partition's port paths meet spine registers, so its clock pin must be
 reached about that much earlier than the spine registers. The tree builder
