@@ -298,3 +298,19 @@ the cause, the fix and the report lines.
      - 0
      - 
      - 697,103 um; 995 hold buffers after the tree; 57 port registers over 50 ps
+   * - upp_top_route_4 (v6 routed, final stage, sign-off without drc on the signed-off partition's views)
+     - GDS and views; sign-off open on slack, electrical and clocks
+     - -54.7 ps (sign-off, SS); outputs -63.4 ps
+     - -0.22 ns (registers and gates)
+     - -37.4 ps (sign-off, FF; -27.1 ps SS)
+     - 
+     - 0 (router); drc not run
+     - 680,681 um; port skew 101.1 ps; clock slew 149.4 ps at TT
+   * - flat_timing_3 (v6 with the signed-off partition)
+     - flat timing, four corner and mode runs
+     - -199.6 ps (SS func, scan-in paths)
+     - -43.0 ns
+     - -41.2 ps (FF)
+     - 
+     - 
+     - 516,025 drivers annotated
