@@ -9,11 +9,11 @@ proc report_corner_slack {} {
   }
 }
 
-# Clock arrival of the registers on port paths against the mean of all registers,
-# at each corner, as sign-off's port skew reads it. The flow's SDC leaves scan_en
-# free, while both sign-off modes hold it by case analysis, so its paths (to every
-# scan flop) are left out.
-proc report_port_skew {limit_ps {held_inputs {scan_en}}} {
+# Registers on port paths of the first clock, as {cell clock_pin}, with the clock
+# arrivals of every register by corner and their means. The flow's SDC leaves
+# scan_en free, while both sign-off modes hold it by case analysis, so its paths
+# (to every scan flop) are left out.
+proc port_registers {{held_inputs {scan_en}}} {
   lassign [::clock_arrival::measure [get_property [lindex [all_clocks] 0] name]] name pins means
   set clock_pins {}
   dict for {pin corners} $pins { dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin }
@@ -30,6 +30,13 @@ proc report_port_skew {limit_ps {held_inputs {scan_en}}} {
     set cell [get_full_name [get_cells -quiet -of_objects [get_property $path startpoint]]]
     if {[dict exists $clock_pins $cell]} { dict set port_registers $cell [dict get $clock_pins $cell] }
   }
+  return [list $port_registers $pins $means]
+}
+
+# Clock arrival of the registers on port paths against the mean of all registers,
+# at each corner, as sign-off's port skew reads it
+proc report_port_skew {limit_ps {held_inputs {scan_en}}} {
+  lassign [port_registers $held_inputs] port_registers pins means
   dict for {corner mean} $means {
     set worst 0.0
     set worst_name ""

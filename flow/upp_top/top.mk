@@ -38,7 +38,13 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha \
   $(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
   $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl) \
+# The ECO times the partitions on these views; in a full build they are PART_VIEWS.
+TOP_ECO_PART_VIEWS ?= $(PART_VIEWS)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl) \
+  $(abspath flow/common/eco_route.tcl flow/common/spef_nets.py flow/common/clock_gates.tcl \
+    flow/common/port_budgets.tcl flow/common/slack_report.tcl flow/upp_part/eco_extract.tcl) \
+  $(TOP_ECO_PART_VIEWS)/upp_part_slow.lib $(TOP_ECO_PART_VIEWS)/upp_part_fast.lib
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl) \
   $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) $(wildcard $(PART_VIEWS)/upp_part.gds)
 
 define top_hash
@@ -59,16 +65,19 @@ $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha top-hash
 	$(call top_hash,$(TOP_CTS_INPUTS))
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha top-hash
 	$(call top_hash,$(TOP_ROUTE_INPUTS))
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.sha top-hash
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha top-hash
+	$(call top_hash,$(TOP_ECO_INPUTS))
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/eco.sha top-hash
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
 TOP_CTS_ODB = $(TOP_OUT)/cts.odb
 TOP_GRT_ODB = $(TOP_OUT)/grt.odb
 TOP_ROUTED_ODB = $(TOP_OUT)/routed.odb
+TOP_ECO_ODB = $(TOP_OUT)/eco.odb
 TOP_FINAL_ODB = $(TOP_OUT)/final.odb
 TOP_FINAL_GDS = $(TOP_OUT)/final.gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 
 $(TOP_SYNTH_V): $(TOP_STAMPS)/synth.sha
 	$(TOP_ORFS) clean_synth
@@ -102,8 +111,21 @@ $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTED_ODB)
 
-$(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ROUTED_ODB)
-	$(TOP_ORFS) do-finish
+# ECO on the routed database against its extracted parasitics: clock re-feeds,
+# then slew, setup and hold repair. Only the nets whose pins it changes lose their
+# wires, and detailed routing then runs to the end of its schedule. The extraction
+# script is the partition's.
+include $(TOP_DIR)/eco.mk
+$(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/upp_part/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco PART_VIEWS=$(TOP_ECO_PART_VIEWS)
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_ODB)
+
+$(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ECO_ODB)
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
@@ -170,6 +192,7 @@ top-place: $(TOP_PLACED_ODB)
 top-cts: $(TOP_CTS_ODB)
 top-grt: $(TOP_GRT_ODB)
 top-route: $(TOP_ROUTED_ODB)
+top-eco: $(TOP_ECO_ODB)
 top-final: $(TOP_FINAL_GDS)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open supplies on the

@@ -1,0 +1,78 @@
+# Detailed routing of an ECO on a routed database
+#
+# The router can stop on a pin that lost its access points, often on a net that the
+# repair never touched (DRT-1231). The stuck cell stays, since every flop has a
+# clock pin. The cells that the ECO added within clear_um of it move away by their
+# own width plus padding, and the wires of the stuck pin's net and of the nets of
+# every cell within that distance, up to clear_pins pins each, are routed again.
+# Nets in kept never lose their wires.
+proc route_eco {added kept drc_report clear_um clear_pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added_cells {}
+  foreach name $added { dict set added_cells $name [$block findInst $name] }
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {![llength $counts]} { error "No violation count in the detailed route log." }
+      if {[lindex $counts end] != 0} { error "Detailed routing ended with [lindex $counts end] violations." }
+      return
+    }
+    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 4 || ![llength $stuck]} { error $message }
+    global_route -start_incremental
+    set nets {}
+    set movers {}
+    set clear [expr {round($clear_um * $dbu)}]
+    foreach {line name} $stuck {
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+      if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+      set box [$inst getBBox]
+      foreach other_inst [$block getInsts] {
+        set other [$other_inst getBBox]
+        if {[$other xMax] < [$box xMin] - $clear || [$other xMin] > [$box xMax] + $clear
+            || [$other yMax] < [$box yMin] - $clear || [$other yMin] > [$box yMax] + $clear} { continue }
+        foreach other_iterm [$other_inst getITerms] {
+          set net [$other_iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+          if {[llength [$net getITerms]] <= $clear_pins} { dict set nets [$net getName] $net }
+        }
+      }
+      dict for {added_name cell} $added_cells {
+        set other [$cell getBBox]
+        if {[$other xMax] < [$box xMin] - $clear || [$other xMin] > [$box xMax] + $clear
+            || [$other yMax] < [$box yMin] - $clear || [$other yMin] > [$box yMax] + $clear} { continue }
+        dict set movers $added_name [list $cell [expr {[$other xMin] < [$box xMin] ? -1 : 1}]]
+      }
+      utl::info FLW 9605 "$name: [dict size $movers] added cells nearby move away, [dict size $nets] nets to route again."
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    dict for {added_name entry} $movers {
+      lassign $entry cell side
+      lassign [$cell getLocation] x y
+      $cell setLocation [expr {$x + $side * (2 * [[$cell getBBox] getDX] + $clear)}] $y
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    dict for {net_name net} $nets {
+      if {[dict exists $kept $net_name]} { continue }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+}

@@ -1,0 +1,34 @@
+# upp_top ECO settings, read by top.mk
+
+# Port skew limit for the ECO's reports
+export TOP_ECO_PORT_SKEW_PS = 50
+
+# Clock re-feeds (eco_clock.tcl)
+# A port register this far after the port registers' mean at SS, or a register
+# clock pin over this slew at SS, is fed again. Sign-off holds 50 ps of port skew
+# and 60 ps of clock slew at TT.
+export TOP_ECO_CLOCK_LATE_PS = 50
+export TOP_ECO_CLOCK_SLEW_PS = 55
+export TOP_ECO_CLOCK_AIM_PS = 0
+export TOP_ECO_CLOCK_GAP_UM = 20
+# The line's buffers stand at most this far apart. On v6 the builder's own chain
+# of BUFx12 took 24.6 ps a stage at SS 7 um apart and 37 to 41 ps 45 um apart.
+export TOP_ECO_CLOCK_SPAN_UM = 25
+export TOP_ECO_CLOCK_STAGE_PS = 25
+export TOP_ECO_CLOCK_WIRE_PS = 0.35
+export TOP_ECO_CLOCK_STAGES = 8
+# Port skew reads each clock pin between its early and late arrival; the flow SDC
+# derates late delays by 5%.
+export TOP_ECO_CLOCK_LATE_DERATE = 1.05
+
+# Margins: flat timing reads hold at the partitions' pins a few ps worse than the
+# top alone.
+export TOP_ECO_HOLD_MARGIN_PS = 6
+export TOP_ECO_SETUP_MARGIN_PS = 0
+
+# Free sites on each side of every added cell; pins that lose access (eco_route.tcl)
+export TOP_ECO_PADDING_SITES = 1
+export TOP_ECO_CLEAR_UM      = 2.0
+export TOP_ECO_CLEAR_PINS    = 16
+# TOP_ECO_REPAIR_ONLY, when set, stops the ECO before routing and writes
+# 5_4_eco_repaired.odb, to judge the repairs.

@@ -1,0 +1,175 @@
+# upp_top ECO on the routed database: clock re-feeds, then slew, setup and hold
+# repair against extracted parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+source $::env(TOP_ROOT)/flow/common/port_budgets.tcl
+read_port_budgets $::env(TOP_TIMING_SDC)
+source $::env(TOP_ROOT)/flow/common/slack_report.tcl
+report_corner_slack
+report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+
+# Pins of every signal net, to find the nets that the ECO changes
+set block [ord::get_db_block]
+proc net_pin_lists {block} {
+  set lists {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set lists [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $lists
+}
+set net_pins [net_pin_lists $block]
+
+# Everything placed stays where it is: only the cells added here move.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock re-feeds (flow/upp_top/eco_clock.tcl)
+# The tree step leaves its nets dont_touch, which stops any reconnection; the
+# repairs below get their own list.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
+}
+source $::env(TOP_ROOT)/flow/common/clock_gates.tcl
+source $::env(TOP_ROOT)/flow/upp_top/eco_clock.tcl
+lassign [eco_refeed_clocks {scan_en} $::env(TOP_ECO_CLOCK_LATE_PS) $::env(TOP_ECO_CLOCK_SLEW_PS) \
+  $::env(TOP_ECO_CLOCK_AIM_PS) $::env(TOP_ECO_CLOCK_GAP_UM) $::env(TOP_ECO_CLOCK_SPAN_UM) \
+  $::env(TOP_ECO_CLOCK_STAGE_PS) $::env(TOP_ECO_CLOCK_WIRE_PS) $::env(TOP_ECO_CLOCK_STAGES) $::env(CTS_CLOCK_BUFFER)] clock_cells refed
+utl::info FLW 9660 "[llength $clock_cells] clock buffers added."
+if {[llength $clock_cells]} {
+  set_placement_padding -instances [get_cells $clock_cells] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+}
+detailed_placement
+
+# The changed clock nets are timed on their global routes and every other net on
+# the extraction. Placement estimates read the builder's long level-4 nets 40 to
+# 90 ps faster than extracted.
+global_route -end_incremental -allow_congestion
+set clock_pins [net_pin_lists $block]
+set changed [open $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt w]
+dict for {name pins} $clock_pins {
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} { puts $changed $name }
+}
+close $changed
+# The estimate writes a file a corner, named with the corner.
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_4_eco_groute.spef
+foreach corner {slow fast} {
+  exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py $::env(RESULTS_DIR)/5_4_eco.spef \
+    $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt $::env(RESULTS_DIR)/5_4_eco_groute_$corner.spef \
+    $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef
+}
+# The repairs estimate the nets that they change from placement.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef
+}
+global_route -start_incremental
+report_corner_slack
+report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+eco_report_clocks [concat $clock_cells $refed] {scan_en} 40
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/5_4_eco_clock_setup.rpt
+
+# Nets that keep their wires
+# The repairs must not buffer the clock nets or scan_en.
+set kept_nets [get_nets -quiet scan_en]
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend kept_nets [sta::find_net [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![is_buffer_inst $inst] && ![is_gate_inst $inst]} { continue }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+set_dont_touch $kept_nets
+set kept {}
+foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
+utl::info FLW 9661 "[dict size $kept] clock and scan enable nets keep their wires."
+
+# Slew, setup and hold
+# The flow's cell bars hold here too (a delay cell from the hold repair cost the
+# partition's first ECO 19.2 ps of setup).
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
+# Design repair again for the nets that the hold buffers slowed. On v6 the 37
+# misses that it found were the upper partitions' scan outputs, whose wires cross
+# the lower partitions, where no buffer can stand (runs/upp_top_eco_1.rst).
+repair_design -verbose
+unset_dont_touch $kept_nets
+set added [concat $clock_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
+}]]
+utl::info FLW 9662 "[llength $added] cells added by the ECO."
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_corner_slack
+report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/5_4_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/5_4_eco_hold.rpt
+if {[info exists ::env(TOP_ECO_REPAIR_ONLY)]} {
+  utl::info FLW 9663 "Stopped before routing (TOP_ECO_REPAIR_ONLY)."
+  write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+  exit
+}
+
+# Wires of the nets whose pins changed are rebuilt, and no others.
+set rebuilt 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set name [$net getName]
+  set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  if {[dict exists $kept $name] && [dict exists $clock_pins $name] && [dict get $clock_pins $name] ne $now} {
+    error "$name changed in the repairs."
+  }
+  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq $now} { continue }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rebuilt
+}
+utl::info FLW 9664 "$rebuilt nets to route again."
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+# Detailed routing to the end of its schedule, with the partition ECO's handling of
+# pins that lose their access points (flow/common/eco_route.tcl)
+source $::env(TOP_ROOT)/flow/common/eco_route.tcl
+route_eco $added $kept $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(TOP_ECO_CLEAR_UM) $::env(TOP_ECO_CLEAR_PINS)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
