@@ -374,6 +374,16 @@ buffers kept coming (runs/upp_top_cts_6.rst). The clock nets are held from
 that repair, so that the partition feeds keep the arrivals that the tree step
 balanced.
 
+The late port registers can also be mended on the routed database. The ECO
+(``make top-eco``, ``flow/upp_top/eco.tcl``) feeds each late leaf buffer, and a
+new buffer at each group of slow register clock pins, from the nearest point of
+the clock path above it that arrives early enough, through a line of BUFx12
+that makes up the difference, and then repairs slew, setup and hold. On v6,
+before routing, it took the port registers more than 50 ps from the mean at SS
+from 31 to 24 (worst 101.1 to 54.2 ps) and hold from -37.4 to +6.0 ps, but its
+router stalled at about 8,150 violations (runs/upp_top_eco_1.rst). The final
+stage therefore still starts from the routed database.
+
 Bumps
 ~~~~~
 

@@ -306,6 +306,14 @@ the cause, the fix and the report lines.
      - 
      - 0 (router); drc not run
      - 680,681 um; port skew 101.1 ps; clock slew 149.4 ps at TT
+   * - upp_top_eco_1 (ECO on v6's routed database: clock re-feeds, slew, setup and hold)
+     - repairs done; detailed routing stalled at about 8,150 violations, no final database
+     - -52.2 ps (flow, before routing)
+     - 
+     - +6.0 ps (flow, before routing)
+     - 
+     - about 8,150 (router, stalled)
+     - 2,785 cells added; port skew 54.2 ps at SS
    * - flat_timing_3 (v6 with the signed-off partition)
      - flat timing, four corner and mode runs
      - -199.6 ps (SS func, scan-in paths)

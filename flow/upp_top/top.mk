@@ -44,7 +44,12 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.t
   $(abspath flow/common/eco_route.tcl flow/common/spef_nets.py flow/common/clock_gates.tcl \
     flow/common/port_budgets.tcl flow/common/slack_report.tcl flow/upp_part/eco_extract.tcl) \
   $(TOP_ECO_PART_VIEWS)/upp_part_slow.lib $(TOP_ECO_PART_VIEWS)/upp_part_fast.lib
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl) \
+# The final stage starts from the ECO's database with TOP_ECO = 1. Its router has
+# not yet reached 0 violations on the top (runs/upp_top_eco_1.rst), so by default
+# the final stage starts from the routed database.
+TOP_ECO ?= 0
+TOP_FINAL_BASE = $(if $(filter 1,$(TOP_ECO)),eco,route)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl) \
   $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) $(wildcard $(PART_VIEWS)/upp_part.gds)
 
 define top_hash
@@ -67,7 +72,7 @@ $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha top-hash
 	$(call top_hash,$(TOP_ROUTE_INPUTS))
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha top-hash
 	$(call top_hash,$(TOP_ECO_INPUTS))
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/eco.sha top-hash
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha top-hash
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
 TOP_CTS_ODB = $(TOP_OUT)/cts.odb
@@ -122,15 +127,25 @@ $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco PART_VIEWS=$(TOP_ECO_PART_VIEWS)
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_ODB)
 
+define top_final_copies
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
+endef
+ifeq ($(TOP_ECO),1)
 $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ECO_ODB)
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) do-gds
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
-	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
+	$(top_final_copies)
+else
+$(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ROUTED_ODB)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(top_final_copies)
+endif
 
 # Hand-off views of the top, each timing view in an openroad session of its own;
 # the partitions inside are read from their views of the same corner
