@@ -560,15 +560,15 @@ runs on its final layout:
      - peak over burst
      - run
    * - partition
-     - 30.28 mW
-     - 47.10 mW
+     - 30.29 mW
+     - 47.11 mW
      - 1.56
-     - runs/upp_part_route_3.rst (``make power-report-part``)
+     - runs/power_2.rst (``make power-report-part``, run 3 with its ECO)
    * - top
-     - 263.6 mW
-     - 399.2 mW
+     - 266.3 mW
+     - 402.0 mW
      - 1.51
-     - runs/upp_top_signoff_2.rst (``make power-report-top``, second top)
+     - runs/power_2.rst (``make power-report-top``, v6)
 
 The top is fed from M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.

@@ -130,6 +130,14 @@ the cause, the fix and the report lines.
      - 
      - 
      - idle 13.7% to 14.1% of burst cells
+   * - power_2 (signed-off partition, top v6, four workloads)
+     - power only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 13.7% and 13.4% of burst cells; peak 1.56 and 1.51 times burst
    * - upp_top_cts_3 (trial, not committed)
      - global route
      - -203.3 ps
