@@ -127,6 +127,28 @@ and the port buffer (sized down to ``BUFx2_ASAP7_75t_R``) take 224 ps::
 On the global routes the scan outputs had met; the run needs a repeater
 along that wire, which the repair after global routing did not add.
 
+Function and logic groups
+-------------------------
+
+Run later on the same final database, on their own
+(``--only lock,design,coverage,gatesim,size,equiv,rtl,structure,crossings,
+frozen,antenna,faults -j 4``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    6 of 6 items passed, 24 s
+    PASS  design       14 of 14 items passed, 30 s
+    PASS  crossings    2 of 2 items passed, 31 s
+    PASS  equiv        6 of 6 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 50 s
+    PASS  rtl          6 of 6 items passed, 52 s
+    PASS  gatesim      24 of 24 items passed, 196 s
+
+frozen, antenna and faults do not apply (the configuration freezes nothing,
+the kit has no antenna rules, no fault is listed). bench and mutants run in CI
+on every landing. The top's ``rebuilt`` passes on views/upp_top with v6's
+power report (runs/power_2.rst). drc and a ``--record`` run remain.
+
 Own checks on the final database
 --------------------------------
 
