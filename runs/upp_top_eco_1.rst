@@ -128,14 +128,18 @@ iterations (runs/upp_top_route_4.rst). This ECO was therefore not carried to a
 final database, and the sign-off figures of the top are still v6's. The final
 stage starts from the routed database unless ``TOP_ECO = 1``.
 
+A second attempt with no hold margin (1,701 hold buffers) and two free sites
+beside each added cell stopped on the same pin in its first pass, and its
+retry read 18,851 and 9,747 violations after its first two iterations, on the
+same track as the first. It was stopped there.
+
 What was not found out: where the 8,150 violations stand, since the router
 writes its report only at the end of its schedule and the run was stopped
-first, and whether the first attempt's abort left partial wires behind. Three
-changes are open for the next attempt: fewer hold buffers (2,480 at 6 ps of
-margin, against 560 endpoints that sign-off reads under zero at FF), routing
-all of the ECO's nets with the guides of one incremental global route and no
-abort in between, and repeaters in the channels for the upper partitions'
-``scan_out`` wires.
+first, and whether the first attempt's abort left partial wires behind. Fewer hold buffers did not change the course, and both attempts met the
+access failure on the same scan enable pin. Two changes are open for the next
+attempt: finding the pins that lose their access before the first pass, so
+that the router is not stopped and restarted, and repeaters in the channels
+for the upper partitions' ``scan_out`` wires.
 
 Before and after
 ----------------
