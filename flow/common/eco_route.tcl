@@ -5,15 +5,31 @@
 # clock pin. The cells that the ECO added within clear_um of it move away by their
 # own width plus padding, and the wires of the stuck pin's net and of the nets of
 # every cell within that distance, up to clear_pins pins each, are routed again.
-# Nets in kept never lose their wires.
-proc route_eco {added kept drc_report clear_um clear_pins} {
+# Nets in kept never lose their wires there.
+#
+# With fresh set, every signal wire goes before each pass, kept nets' too, and the
+# router starts from the global routes' guides alone, as the stage route does. On
+# the v6 top an ECO pass over the old wires took as long as the stage's full first
+# pass (25.7 and 25.3 minutes), and its retry after an abort started from the
+# aborted pass's wires and stalled at about 8,150 violations
+# (runs/upp_top_eco_1.rst).
+proc route_eco {added kept drc_report clear_um clear_pins {fresh 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added_cells {}
   foreach name $added { dict set added_cells $name [$block findInst $name] }
   for {set attempt 1} {1} {incr attempt} {
+    if {$fresh} {
+      set dropped 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+      utl::info FLW 9606 "Pass $attempt starts from the guides: $dropped nets lost their wires."
+    }
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       set counts [regexp -all -inline {Number of violations = (\d+)} $log]
@@ -23,7 +39,12 @@ proc route_eco {added kept drc_report clear_um clear_pins} {
     }
     set stuck [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {$attempt == 4 || ![llength $stuck]} { error $message }
-    global_route -start_incremental
+    # A caller whose grid needs more than the stock start defines its own.
+    if {[info procs ::eco_start_global_route] ne ""} {
+      ::eco_start_global_route
+    } else {
+      global_route -start_incremental
+    }
     set nets {}
     set movers {}
     set clear [expr {round($clear_um * $dbu)}]
@@ -70,7 +91,7 @@ proc route_eco {added kept drc_report clear_um clear_pins} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     dict for {net_name net} $nets {
-      if {[dict exists $kept $net_name]} { continue }
+      if {[dict exists $kept $net_name] && !$fresh} { continue }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -allow_congestion

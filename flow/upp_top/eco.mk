@@ -32,3 +32,13 @@ export TOP_ECO_CLEAR_UM      = 2.0
 export TOP_ECO_CLEAR_PINS    = 16
 # TOP_ECO_REPAIR_ONLY, when set, stops the ECO before routing and writes
 # 5_4_eco_repaired.odb, to judge the repairs.
+# 1: the router starts from the guides with every wire dropped (eco_route.tcl).
+# The router's pass over v6's kept wires took as long as a full pass, and its
+# retry stalled (runs/upp_top_eco_1.rst).
+export TOP_ECO_ROUTE_FRESH   = 1
+
+# Repeaters on output port nets (eco_ports.tcl): a net into a port buffer whose
+# input reads over the slew figure at SS gets a repeater every span. Sign-off
+# holds 320 ps.
+export TOP_ECO_PORT_REPEATER_SLEW_PS = 300
+export TOP_ECO_PORT_REPEATER_SPAN_UM = 90

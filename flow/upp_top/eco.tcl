@@ -26,6 +26,30 @@ proc net_pin_lists {block} {
 }
 set net_pins [net_pin_lists $block]
 
+# Global routing as in the route stage (flow/upp_top/pre_global_route.tcl): its
+# layer adjustments and layers, clock nets on M5 to M7, and the partitions read as
+# plain cells while the router builds its grid, which otherwise has no M7 over
+# them. Without these, the first ECO to reach a final database routed its changed
+# nets around the lower partitions on M2 to M4: a 144 um input net read 59.3 fF
+# and 1,155 ps of slew at SS, against 33.4 fF on M7 in v6 (runs/upp_top_eco_2.rst).
+# The adjustments are copied here so that the route stage's inputs stay as v6
+# was built from them.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.2
+set_global_routing_layer_adjustment M7 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(TOP_MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+proc ::eco_start_global_route {} {
+  set master [[ord::get_db] findMaster upp_part]
+  $master setType CORE
+  set status [catch {global_route -start_incremental} result options]
+  $master setType BLOCK
+  return -options $options $result
+}
+
 # Everything placed stays where it is: only the cells added here move.
 remove_fillers
 set locked {}
@@ -35,7 +59,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
+eco_start_global_route
 set dbu [$block getDbUnitsPerMicron]
 
 # Clock re-feeds (flow/upp_top/eco_clock.tcl)
@@ -80,7 +104,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef
 }
-global_route -start_incremental
+eco_start_global_route
 report_corner_slack
 report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
 eco_report_clocks [concat $clock_cells $refed] {scan_en} 40
@@ -112,7 +136,7 @@ utl::info FLW 9661 "[dict size $kept] clock and scan enable nets keep their wire
 # The flow's cell bars hold here too (a delay cell from the hold repair cost the
 # partition's first ECO 19.2 ps of setup).
 set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
@@ -121,15 +145,35 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -setup_margin $:
 # misses that it found were the upper partitions' scan outputs, whose wires cross
 # the lower partitions, where no buffer can stand (runs/upp_top_eco_1.rst).
 repair_design -verbose
+# Repeaters on the long nets into the output port buffers that design repair left
+# over the slew limit (flow/upp_top/eco_ports.tcl)
+source $::env(TOP_ROOT)/flow/upp_top/eco_ports.tcl
+set repeaters [eco_repeat_port_nets $::env(TOP_PIN_BUFFER) $::env(TOP_ECO_PORT_REPEATER_SPAN_UM) \
+  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS)]
+utl::info FLW 9665 "[llength $repeaters] repeaters on output port nets."
 unset_dont_touch $kept_nets
 set added [concat $clock_cells [lmap inst [$block getInsts] {
   expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
 }]]
-utl::info FLW 9662 "[llength $added] cells added by the ECO."
-if {[llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+# A resized cell changes its outline in place. Locked, it stays on top of its
+# neighbours: on v6 the first attempt left 12 overlaps (runs/upp_top_eco_1.rst).
+# It is legalised with the added cells, and its nets are routed again.
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 9662 "[llength $added] cells added and [llength $resized] resized by the ECO."
+set moving [concat $added $resized]
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
 }
 detailed_placement
+# Stops the stage on any overlap (DPL-0033).
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -146,7 +190,11 @@ if {[info exists ::env(TOP_ECO_REPAIR_ONLY)]} {
   exit
 }
 
-# Wires of the nets whose pins changed are rebuilt, and no others.
+# Wires of the nets whose pins changed, or whose cells were resized, are rebuilt.
+# With TOP_ECO_ROUTE_FRESH = 1, route_eco below drops every wire after the
+# incremental global route, and the router starts from the guides alone.
+set resized_cells {}
+foreach name $resized { dict set resized_cells $name 1 }
 set rebuilt 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
@@ -155,7 +203,11 @@ foreach net [$block getNets] {
   if {[dict exists $kept $name] && [dict exists $clock_pins $name] && [dict get $clock_pins $name] ne $now} {
     error "$name changed in the repairs."
   }
-  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq $now} { continue }
+  set touched 0
+  foreach pin $now {
+    if {[dict exists $resized_cells [lindex $pin 0]]} { set touched 1 }
+  }
+  if {!$touched && [dict exists $net_pins $name] && [dict get $net_pins $name] eq $now} { continue }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -168,7 +220,8 @@ global_route -end_incremental -allow_congestion \
 # Detailed routing to the end of its schedule, with the partition ECO's handling of
 # pins that lose their access points (flow/common/eco_route.tcl)
 source $::env(TOP_ROOT)/flow/common/eco_route.tcl
-route_eco $added $kept $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(TOP_ECO_CLEAR_UM) $::env(TOP_ECO_CLEAR_PINS)
+route_eco $added $kept $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(TOP_ECO_CLEAR_UM) $::env(TOP_ECO_CLEAR_PINS) \
+  $::env(TOP_ECO_ROUTE_FRESH)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
