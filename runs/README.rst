@@ -322,6 +322,23 @@ the cause, the fix and the report lines.
      - 
      - about 8,150 (router, stalled)
      - 2,785 cells added; port skew 54.2 ps at SS
+   * - upp_top_eco_2, third attempt (routing from the guides)
+     - final database; sign-off open on slack, electrical and clocks
+     - -305.0 ps (sign-off, SS; nets routed round the partitions)
+     - 
+     - -20.9 ps (sign-off, FF)
+     - 
+     - 0 (router, 22 iterations)
+     - 704,393 um; port skew 65.2 ps; clock slew met
+   * - upp_top_eco_2, fourth attempt (the route stage's global-routing grid)
+     - final database, LEF and Liberty views; sign-off open on slack,
+       electrical and clocks
+     - -56.6 ps (sign-off, SS); outputs -63.3 ps
+     - 
+     - -21.0 ps (sign-off, FF; -7.7 ps SS)
+     - 
+     - 0 (router, 34 iterations); drc not run
+     - 687,481 um; 2,824 cells added; port skew 62.5 ps; clock slew met
    * - flat_timing_3 (v6 with the signed-off partition)
      - flat timing, four corner and mode runs
      - -199.6 ps (SS func, scan-in paths)
