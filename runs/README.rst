@@ -347,3 +347,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - 516,025 drivers annotated
+   * - flat_timing_4 (the ECO's final top with the signed-off partition)
+     - flat timing, SS and FF in functional mode
+     - -197.5 ps (SS func, scan-in paths)
+     - -36.1 ns
+     - -42.5 ps (FF, inside partitions; met at the top)
+     - 
+     - 
+     - 518,849 drivers annotated
