@@ -137,7 +137,14 @@ with 17,000 um less wire than the third attempt::
     fail slew/func/SS: 54 pins over; worst _13975_/A2 0.4012 ns (at most 0.32), hold8965/A 0.4007 ns (at most 0.32)
     fail slew/func/TT: 3 pins over; worst output2575/A 0.3712 ns (at most 0.32), output2594/A 0.3603 ns (at most 0.32)
 
-Register clock slew passes at every corner, and port skew at FF. The shift
+Register clock slew passes at every corner, and port skew at FF. Two more runs
+on the same database (``--only`` the other groups but drc, power and rebuilt)
+passed lock, design, size, structure, equiv, rtl, gatesim, crossings,
+placement, macros, grid, routing, lvs, corners, parasitics, sdc, constrained,
+exceptions and ir (static drop 1.7422% VDD and 1.7808% VSS, at most 1.9).
+The first of them was stopped by the kernel for memory while flat timing and
+the power report ran beside it, and the groups that it had not reached ran
+again on their own. The shift
 mode reads the same as the functional one. The top's Liberty views were written
 from this database, one openroad session a corner with the signed-off
 partition's view of the same corner (views/upp_top); its LEF is unchanged.
