@@ -565,10 +565,11 @@ runs on its final layout:
      - 1.56
      - runs/power_2.rst (``make power-report-part``, run 3 with its ECO)
    * - top
-     - 266.3 mW
-     - 402.0 mW
+     - 267.3 mW
+     - 403.1 mW
      - 1.51
-     - runs/power_2.rst (``make power-report-top``, v6)
+     - runs/upp_top_eco_2.rst (``make power-report-top``, the ECO's final
+       database; v6: 266.3 and 402.0 mW, runs/power_2.rst)
 
 The top is fed from M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.

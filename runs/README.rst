@@ -331,7 +331,7 @@ the cause, the fix and the report lines.
      - 0 (router, 22 iterations)
      - 704,393 um; port skew 65.2 ps; clock slew met
    * - upp_top_eco_2, fourth attempt (the route stage's global-routing grid)
-     - final database, LEF and Liberty views; sign-off open on slack,
+     - final database, LEF, Liberty views and power report; sign-off open on slack,
        electrical and clocks
      - -56.6 ps (sign-off, SS); outputs -63.3 ps
      - 

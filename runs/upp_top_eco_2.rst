@@ -171,6 +171,18 @@ What is left, and what limits it:
 * Slew: 54 pins at SS up to 401 ps, on the skid registers' inputs and the
   hold buffers in front of them.
 
+``make power-report-top`` on the same database (6 threads, 2,986 s), now
+views/upp_top/power.txt, with which the top's ``rebuilt`` check passes
+(``--only rebuilt``, 7 of 7 items)::
+
+    workload     seq mW    comb mW   clock mW   cells mW    SRAM mW   total mW
+    burst        52.324     72.928     53.007    178.259     89.062    267.321
+    peak         60.780     80.671     58.154    199.605    203.494    403.099
+    idle          3.638      9.151     11.492     24.281     12.800     37.081
+    quarter      14.088     15.218     20.763     50.069     28.477     78.546
+    idle cells / burst cells 13.6%, at most 15%
+    quarter total / burst total 29.4%, at most 40%
+
 Before and after
 ----------------
 
