@@ -173,7 +173,8 @@ What is left, and what limits it:
 
 ``make power-report-top`` on the same database (6 threads, 2,986 s), now
 views/upp_top/power.txt, with which the top's ``rebuilt`` check passes
-(``--only rebuilt``, 7 of 7 items)::
+(``--only rebuilt``, 7 of 7 items), and so does sign-off's power check
+(``--only power``, 400.47 mW)::
 
     workload     seq mW    comb mW   clock mW   cells mW    SRAM mW   total mW
     burst        52.324     72.928     53.007    178.259     89.062    267.321
