@@ -7,9 +7,14 @@ export TOP_ECO_PORT_SKEW_PS = 50
 # A port register this far after the port registers' mean at SS, or a register
 # clock pin over this slew at SS, is fed again. Sign-off holds 50 ps of port skew
 # and 60 ps of clock slew at TT.
-export TOP_ECO_CLOCK_LATE_PS = 50
+# On v6 the registers that the re-feeds left read 12 ps later at sign-off than on
+# the global routes that the ECO timed them on (u_cp_steer.cp_drop[4]: 50.4 and
+# 62.5 ps, runs/upp_top_eco_3.rst): those from 40 ps are fed again, for 10 ps
+# before the mean, in two passes (eco.tcl).
+export TOP_ECO_CLOCK_LATE_PS = 40
 export TOP_ECO_CLOCK_SLEW_PS = 55
-export TOP_ECO_CLOCK_AIM_PS = 0
+export TOP_ECO_CLOCK_AIM_PS = -10
+export TOP_ECO_CLOCK_PASSES = 2
 export TOP_ECO_CLOCK_GAP_UM = 20
 # The line's buffers stand at most this far apart. On v6 the builder's own chain
 # of BUFx12 took 24.6 ps a stage at SS 7 um apart and 37 to 41 ps 45 um apart.
@@ -22,9 +27,15 @@ export TOP_ECO_CLOCK_STAGES = 8
 export TOP_ECO_CLOCK_LATE_DERATE = 1.05
 
 # Margins: flat timing reads hold at the partitions' pins a few ps worse than the
-# top alone.
-export TOP_ECO_HOLD_MARGIN_PS = 6
+# top alone, and on v6 sign-off read the beamformer inputs' hold into the skid
+# registers at least 14 ps worse than the ECO had left them (-7.7 ps at SS against
+# +6.2 or more), on
+# the same clock drift as above.
+export TOP_ECO_HOLD_MARGIN_PS = 12
 export TOP_ECO_SETUP_MARGIN_PS = 0
+# Design repair aims this many percent under the slew limit: on v6 routing left 54
+# pins at SS over 320 ps, up to 401 ps, after the ECO had estimated 37.
+export TOP_ECO_SLEW_MARGIN = 20
 
 # Free sites on each side of every added cell; pins that lose access (eco_route.tcl)
 export TOP_ECO_PADDING_SITES = 1
@@ -39,6 +50,7 @@ export TOP_ECO_ROUTE_FRESH   = 1
 
 # Repeaters on output port nets (eco_ports.tcl): a net into a port buffer whose
 # input reads over the slew figure at SS gets a repeater every span. Sign-off
-# holds 320 ps.
-export TOP_ECO_PORT_REPEATER_SLEW_PS = 300
+# holds 320 ps. On v6 the scan outputs estimated under 300 ps got none, read up to
+# 374 ps once routed and missed output setup by up to 63 ps (runs/upp_top_eco_3.rst).
+export TOP_ECO_PORT_REPEATER_SLEW_PS = 200
 export TOP_ECO_PORT_REPEATER_SPAN_UM = 90
