@@ -80,8 +80,9 @@ source $::env(TOP_ROOT)/flow/upp_top/eco_clock.tcl
 # Each pass measures the arrivals that the last one left. A re-feed's first buffer
 # loads the tree's net that it taps, and on v6 the registers below the tapped
 # level-1 nets came 12 to 17 ps later, unfed: u_cp_steer.cp_drop[4] read 50.4 ps
-# after the first pass and 62.5 ps at sign-off (runs/upp_top_eco_3.rst). The next
-# pass feeds those again.
+# after the first pass and 62.5 ps at sign-off. A second pass fed those again but
+# slowed more of the tree than it mended, so eco.mk sets one
+# (runs/upp_top_eco_3.rst).
 set clock_cells {}
 set refed {}
 for {set pass 1} {$pass <= $::env(TOP_ECO_CLOCK_PASSES)} {incr pass} {
@@ -140,11 +141,19 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
   > $::env(REPORTS_DIR)/5_4_eco_clock_setup.rpt
 
 # Nets that keep their wires
-# The repairs must not buffer the clock nets or scan_en.
-set kept_nets [get_nets -quiet scan_en]
-set queue [list [[$block findBTerm clk] getNet]]
+# The repairs must not buffer the clock nets or scan_en, nor the scan enable's
+# tree, which the placement stage built for its own bound. Once the SPEF
+# annotated the tree's nets, a probe of this ECO that left them to the repairs
+# stalled in detailed routing on 29 spacing violations between them and the
+# supply's via stacks in the channel between the partition rows, and its router
+# ran out of memory (runs/upp_top_eco_3.rst).
+set kept_nets {}
+set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]]
+set walked {}
 while {[llength $queue]} {
   set queue [lassign $queue net]
+  if {[dict exists $walked [$net getName]]} { continue }
+  dict set walked [$net getName] 1
   lappend kept_nets [sta::find_net [$net getName]]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
@@ -174,11 +183,15 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -setup_margin $:
 # the lower partitions, where no buffer can stand (runs/upp_top_eco_1.rst).
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 # Repeaters on the long nets into the output port buffers that design repair left
-# over the slew limit (flow/upp_top/eco_ports.tcl)
+# over the slew limit, or whose port is short of setup (flow/upp_top/eco_ports.tcl)
 source $::env(TOP_ROOT)/flow/upp_top/eco_ports.tcl
 set repeaters [eco_repeat_port_nets $::env(TOP_PIN_BUFFER) $::env(TOP_ECO_PORT_REPEATER_SPAN_UM) \
-  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS)]
+  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS) $::env(TOP_ECO_PORT_REPEATER_SLACK_PS)]
 utl::info FLW 9665 "[llength $repeaters] repeaters on output port nets."
+# Hold again after the last changes: a probe of this ECO with repeaters on 433
+# port nets read -22.4 ps at FF after them, against +12.0 after the hold repair
+# (runs/upp_top_eco_3.rst).
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
 unset_dont_touch $kept_nets
 set added [concat $clock_cells [lmap inst [$block getInsts] {
   expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
