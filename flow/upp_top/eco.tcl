@@ -2,15 +2,10 @@
 # repair against extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
-# Renamed as the extraction renamed them (flow/upp_top/net_names.tcl), so that the
-# SPEF annotates every net
-source $::env(TOP_ROOT)/flow/upp_top/net_names.tcl
-utl::info FLW 9620 "[rename_nets_apart] nets renamed apart from instances of the same name."
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-report_parasitic_annotation
 source $::env(TOP_ROOT)/flow/common/port_budgets.tcl
 read_port_budgets $::env(TOP_TIMING_SDC)
 source $::env(TOP_ROOT)/flow/common/slack_report.tcl
@@ -77,63 +72,39 @@ foreach net [$block getNets] {
 }
 source $::env(TOP_ROOT)/flow/common/clock_gates.tcl
 source $::env(TOP_ROOT)/flow/upp_top/eco_clock.tcl
-# Each pass measures the arrivals that the last one left. A re-feed's first buffer
-# loads the tree's net that it taps, and on v6 the registers below the tapped
-# level-1 nets came 12 to 17 ps later, unfed: u_cp_steer.cp_drop[4] read 50.4 ps
-# after the first pass and 62.5 ps at sign-off. A second pass fed those again but
-# slowed more of the tree than it mended, so eco.mk sets one
-# (runs/upp_top_eco_3.rst).
-set clock_cells {}
-set refed {}
-for {set pass 1} {$pass <= $::env(TOP_ECO_CLOCK_PASSES)} {incr pass} {
-  lassign [eco_refeed_clocks {scan_en} $::env(TOP_ECO_CLOCK_LATE_PS) $::env(TOP_ECO_CLOCK_SLEW_PS) \
-    $::env(TOP_ECO_CLOCK_AIM_PS) $::env(TOP_ECO_CLOCK_GAP_UM) $::env(TOP_ECO_CLOCK_SPAN_UM) \
-    $::env(TOP_ECO_CLOCK_STAGE_PS) $::env(TOP_ECO_CLOCK_WIRE_PS) $::env(TOP_ECO_CLOCK_STAGES) $::env(CTS_CLOCK_BUFFER) \
-    [expr {$pass == 1 ? "eco_clock" : "eco_clock$pass"}]] cells leaves
-  utl::info FLW 9660 "Pass $pass: [llength $cells] clock buffers added."
-  lappend clock_cells {*}$cells
-  lappend refed {*}$leaves
-  # The re-feeds name each new net after its buffer.
-  rename_nets_apart
-  if {[llength $cells]} {
-    set_placement_padding -instances [get_cells $cells] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
-  }
-  detailed_placement
-
-  # The changed clock nets are timed on their global routes and every other net on
-  # the extraction. Placement estimates read the builder's long level-4 nets 40 to
-  # 90 ps faster than extracted.
-  global_route -end_incremental -allow_congestion
-  set clock_pins [net_pin_lists $block]
-  set changed [open $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt w]
-  dict for {name pins} $clock_pins {
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} { puts $changed $name }
-  }
-  close $changed
-  # The estimate writes a file a corner, named with the corner. It holds the nets
-  # that this pass routed, so a later pass starts from the last one's file, where
-  # the earlier passes' nets keep their estimates.
-  estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_4_eco_groute.spef
-  foreach corner {slow fast} {
-    set base $::env(RESULTS_DIR)/5_4_eco.spef
-    if {$pass > 1} {
-      set base $::env(RESULTS_DIR)/5_4_eco_clock_${corner}_[expr {$pass - 1}].spef
-      file rename -force $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef $base
-    }
-    utl::info FLW 9666 [exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py $base \
-      $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt $::env(RESULTS_DIR)/5_4_eco_groute_$corner.spef \
-      $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef]
-  }
-  # The repairs estimate the nets that they change from placement.
-  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef
-  }
-  report_parasitic_annotation
-  eco_start_global_route
-}
+lassign [eco_refeed_clocks {scan_en} $::env(TOP_ECO_CLOCK_LATE_PS) $::env(TOP_ECO_CLOCK_SLEW_PS) \
+  $::env(TOP_ECO_CLOCK_AIM_PS) $::env(TOP_ECO_CLOCK_GAP_UM) $::env(TOP_ECO_CLOCK_SPAN_UM) \
+  $::env(TOP_ECO_CLOCK_STAGE_PS) $::env(TOP_ECO_CLOCK_WIRE_PS) $::env(TOP_ECO_CLOCK_STAGES) $::env(CTS_CLOCK_BUFFER)] clock_cells refed
 utl::info FLW 9660 "[llength $clock_cells] clock buffers added."
+if {[llength $clock_cells]} {
+  set_placement_padding -instances [get_cells $clock_cells] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+}
+detailed_placement
+
+# The changed clock nets are timed on their global routes and every other net on
+# the extraction. Placement estimates read the builder's long level-4 nets 40 to
+# 90 ps faster than extracted.
+global_route -end_incremental -allow_congestion
+set clock_pins [net_pin_lists $block]
+set changed [open $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt w]
+dict for {name pins} $clock_pins {
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} { puts $changed $name }
+}
+close $changed
+# The estimate writes a file a corner, named with the corner.
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_4_eco_groute.spef
+foreach corner {slow fast} {
+  exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py $::env(RESULTS_DIR)/5_4_eco.spef \
+    $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt $::env(RESULTS_DIR)/5_4_eco_groute_$corner.spef \
+    $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef
+}
+# The repairs estimate the nets that they change from placement.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock_$corner.spef
+}
+eco_start_global_route
 report_corner_slack
 report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
 eco_report_clocks [concat $clock_cells $refed] {scan_en} 40
@@ -141,19 +112,11 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
   > $::env(REPORTS_DIR)/5_4_eco_clock_setup.rpt
 
 # Nets that keep their wires
-# The repairs must not buffer the clock nets or scan_en, nor the scan enable's
-# tree, which the placement stage built for its own bound. Once the SPEF
-# annotated the tree's nets, a probe of this ECO that left them to the repairs
-# stalled in detailed routing on 29 spacing violations between them and the
-# supply's via stacks in the channel between the partition rows, and its router
-# ran out of memory (runs/upp_top_eco_3.rst).
-set kept_nets {}
-set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]]
-set walked {}
+# The repairs must not buffer the clock nets or scan_en.
+set kept_nets [get_nets -quiet scan_en]
+set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
   set queue [lassign $queue net]
-  if {[dict exists $walked [$net getName]]} { continue }
-  dict set walked [$net getName] 1
   lappend kept_nets [sta::find_net [$net getName]]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
@@ -175,23 +138,19 @@ utl::info FLW 9661 "[dict size $kept] clock and scan enable nets keep their wire
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
 # Design repair again for the nets that the hold buffers slowed. On v6 the 37
 # misses that it found were the upper partitions' scan outputs, whose wires cross
 # the lower partitions, where no buffer can stand (runs/upp_top_eco_1.rst).
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+repair_design -verbose
 # Repeaters on the long nets into the output port buffers that design repair left
-# over the slew limit, or whose port is short of setup (flow/upp_top/eco_ports.tcl)
+# over the slew limit (flow/upp_top/eco_ports.tcl)
 source $::env(TOP_ROOT)/flow/upp_top/eco_ports.tcl
 set repeaters [eco_repeat_port_nets $::env(TOP_PIN_BUFFER) $::env(TOP_ECO_PORT_REPEATER_SPAN_UM) \
-  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS) $::env(TOP_ECO_PORT_REPEATER_SLACK_PS)]
+  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS)]
 utl::info FLW 9665 "[llength $repeaters] repeaters on output port nets."
-# Hold again after the last changes: a probe of this ECO with repeaters on 433
-# port nets read -22.4 ps at FF after them, against +12.0 after the hold repair
-# (runs/upp_top_eco_3.rst).
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -verbose
 unset_dont_touch $kept_nets
 set added [concat $clock_cells [lmap inst [$block getInsts] {
   expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}

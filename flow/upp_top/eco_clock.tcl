@@ -103,10 +103,9 @@ proc eco_refeed_buffer {buffer target_ps master span_um stage_ps wire_ps max_sta
 # late_ps after the mean at SS has its leaf buffer fed again for the mean plus
 # aim_ps. Register clock pins over slew_ps at SS get a buffer at the centre of each
 # group of them within gap_um, fed again for their present arrival, or no later
-# than the mean plus aim_ps where the group holds a port register. The added cells'
-# names start with prefix. Returns the added cells and the leaf buffers fed again.
-proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_ps wire_ps max_stages master_name
-                        {prefix eco_clock}} {
+# than the mean plus aim_ps where the group holds a port register. Returns the
+# added cells.
+proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_ps wire_ps max_stages master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
@@ -146,7 +145,7 @@ proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_
       continue
     }
     lassign [eco_refeed_buffer $buffer [expr {$mean + $aim_ps - $stage_ps}] $master $span_um \
-      $stage_ps $wire_ps $max_stages ${prefix}_late_$count] served cells
+      $stage_ps $wire_ps $max_stages eco_clock_late_$count] served cells
     if {!$served} { utl::warn FLW 9653 "No clock point early enough for $name." }
     if {$served} { lappend refed $name }
     lappend added {*}$cells
@@ -190,7 +189,7 @@ proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_
       set size [llength $group]
       set arrival [expr {$arrival / $size}]
       if {$holds_port} { set arrival [expr {min($arrival, $mean + $aim_ps)}] }
-      set name ${prefix}_leaf_$count
+      set name eco_clock_leaf_$count
       set leaf [odb::dbInst_create $block $master $name]
       set leaf_net [odb::dbNet_create $block $name]
       $leaf_net setSigType CLOCK

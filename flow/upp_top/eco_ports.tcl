@@ -8,10 +8,7 @@
 # driver still 383 ps (runs/upp_top_eco_1.rst). Design repair left them. Here each
 # such net longer than span_um gets evenly spaced repeaters on the line from its
 # driver to the port buffer, in the channel that the net already runs in, where
-# the port buffer's input reads over slew_ps or the port's setup slack at SS is
-# under slack_ps. On v6 12 scan outputs that read 200 to 300 ps before routing
-# missed output setup by up to 63 ps once routed, while 400 other output nets read
-# as much slew and met setup (runs/upp_top_eco_3.rst).
+# the port buffer's input reads over slew_ps.
 # The caller legalises them with the ECO's other cells.
 #
 # Inputs were tried the same way in a probe on placement estimates: a repeater
@@ -70,16 +67,11 @@ proc eco_repeater_line {block master driver loads x1 y1 stages prefix} {
 # The walk from each output port to the net into its buffer is the one in
 # flow/upp_top/pin_buffers.tcl, kept apart so that the placement stage's inputs,
 # which v6 was built from, stay as they are.
-proc eco_repeat_port_nets {master_name span_um slew_ps slack_ps} {
+proc eco_repeat_port_nets {master_name span_um slew_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "No master $master_name." }
-  set short {}
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max $slack_ps] {
-    dict set short [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
   set added {}
   set count 0
   foreach bterm [$block getBTerms] {
@@ -95,7 +87,7 @@ proc eco_repeat_port_nets {master_name span_um slew_ps slack_ps} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] != 2} { continue }
     set slew [eco_pin_slew $load]
-    if {$slew <= $slew_ps && ![dict exists $short [$bterm getName]]} { continue }
+    if {$slew <= $slew_ps} { continue }
     lassign [$driver getAvgXY] found x0 y0
     lassign [$load getAvgXY] found x1 y1
     set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
@@ -103,9 +95,8 @@ proc eco_repeat_port_nets {master_name span_um slew_ps slack_ps} {
     if {$stages < 1} { continue }
     set line [eco_repeater_line $block $master $driver [list $load] $x1 $y1 $stages eco_port_repeater]
     lappend added {*}$line
-    set slack [expr {[dict exists $short [$bterm getName]] ? [format "%.1f ps" [dict get $short [$bterm getName]]] : "not short"}]
-    utl::info FLW 9670 [format "%s: %.1f ps of slew at %s, setup slack %s, %.0f um from %s, %d repeaters." \
-      [$bterm getName] $slew [[$port_buffer getInst] getName] $slack $span [[$driver getInst] getName] $stages]
+    utl::info FLW 9670 [format "%s: %.1f ps of slew at %s, %.0f um from %s, %d repeaters." [$bterm getName] \
+      $slew [[$port_buffer getInst] getName] $span [[$driver getInst] getName] $stages]
   }
   return $added
 }

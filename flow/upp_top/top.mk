@@ -40,18 +40,16 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl 
   $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
 # The ECO times the partitions on these views; in a full build they are PART_VIEWS.
 TOP_ECO_PART_VIEWS ?= $(PART_VIEWS)
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha \
-  $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl eco_extract.tcl net_names.tcl) \
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/spef_nets.py flow/common/clock_gates.tcl \
-    flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
+    flow/common/port_budgets.tcl flow/common/slack_report.tcl flow/upp_part/eco_extract.tcl) \
   $(TOP_ECO_PART_VIEWS)/upp_part_slow.lib $(TOP_ECO_PART_VIEWS)/upp_part_fast.lib
 # The final stage starts from the ECO's database, or from the routed database with
 # TOP_ECO = 0. The ECO's router reached 0 violations on v6 once it started from the
 # guides (runs/upp_top_eco_2.rst).
 TOP_ECO ?= 1
 TOP_FINAL_BASE = $(if $(filter 1,$(TOP_ECO)),eco,route)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha \
-  $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl net_names.tcl) \
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl) \
   $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) $(wildcard $(PART_VIEWS)/upp_part.gds)
 
 define top_hash
@@ -122,10 +120,10 @@ $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
 # then slew, setup and hold repair and repeaters on long output port nets. The
 # changed nets are routed again globally, and detailed routing then starts from the
 # guides of every net and runs to the end of its schedule (TOP_ECO_ROUTE_FRESH in
-# eco.mk). The extraction script is the partition's with the top's net names.
+# eco.mk). The extraction script is the partition's.
 include $(TOP_DIR)/eco.mk
 $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/upp_part/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco PART_VIEWS=$(TOP_ECO_PART_VIEWS)
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_ODB)
