@@ -12,6 +12,9 @@ FLAT_OUT ?= build/flat_timing
 FLAT_THREADS ?= 2
 FLAT_UNANNOTATED_PCT ?= 0.1
 FLAT_RUNS ?= SS-func SS-shift FF-func FF-shift
+# Port budgets from the top's registers, as sign-off reads them, or from every
+# register read flat (flow/common/flat_timing.tcl)
+FLAT_REFERENCE ?= top
 
 .PHONY: flat-timing
 flat-timing:
@@ -25,7 +28,7 @@ flat-timing:
 	  FLAT_PART_V=$(FLAT_PART_V) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	  FLAT_TOP_V=$(FLAT_TOP_V) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=flow/common/flat_timing.sdc FLAT_MODE_SDC=constraints/upp_top_$$mode.sdc \
-	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_REPORT=$(FLAT_OUT)/$$run.paths \
+	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_REFERENCE=$(FLAT_REFERENCE) FLAT_REPORT=$(FLAT_OUT)/$$run.paths \
 	    timeout 3600 sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl \
 	    > $(FLAT_OUT)/$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; \

@@ -93,6 +93,50 @@ if {$drivers == 0 || $share > $::env(FLAT_UNANNOTATED_PCT)} {
 
 # Constraints
 # The mean clock arrival of the SDC's port budgets is taken with the clocks propagated.
+# Sign-off times the top with the partitions as views, so the register whose clock
+# arrival is nearest the mean, from which its port budgets count, is one of the
+# top's. Read flat, the mode SDC's at_mean_arrival also counts the partitions'
+# registers (a mean of 947.9 ps against 807.3 ps for the top's at SS in
+# runs/flat_timing_4.rst), which moves every port budget. With FLAT_REFERENCE = top
+# the budgets count from the top register nearest the top registers' mean, as
+# sign-off's; with flat, from at_mean_arrival over every register.
+proc flat_top_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[side [get_full_name $pin]] ne "top"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      lappend arrivals [list $arrival [get_full_name $pin] $pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    fail "no clock arrival at a top register for the port budgets' reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] [lindex $entry 2]
+  }]] 0]
+  puts [format "%s port budgets count from %s (%.1f ps; top registers' mean %.1f ps)" $::tag \
+    [lindex $best 1] [expr {$mean + [lindex $best 0]}] $mean]
+  return [list -clock $clock -reference_pin [lindex $best 2]]
+}
+switch $::env(FLAT_REFERENCE) {
+  top {
+    set stream [open $::env(FLAT_MODE_SDC)]
+    set text [read $stream]
+    close $stream
+    if {![regsub -all {\[at_mean_arrival ([^]]+)\]} $text {[flat_top_reference \1]} text]} {
+      fail "no at_mean_arrival in $::env(FLAT_MODE_SDC)"
+    }
+    set ::env(FLAT_MODE_SDC) $::env(FLAT_REPORT).mode.sdc
+    set stream [open $::env(FLAT_MODE_SDC) w]
+    puts -nonewline $stream $text
+    close $stream
+  }
+  flat {}
+  default { fail "FLAT_REFERENCE is $::env(FLAT_REFERENCE), not top or flat" }
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
