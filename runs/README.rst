@@ -337,8 +337,19 @@ the cause, the fix and the report lines.
      - 
      - -21.0 ps (sign-off, FF; -7.7 ps SS)
      - 
-     - 0 (router, 34 iterations); drc not run
+     - 0 (router, 34 iterations); drc passes (runs/upp_top_eco_3.rst)
      - 687,481 um; 2,824 cells added; port skew 62.5 ps; clock slew met
+   * - upp_top_eco_3, fifth attempt (nets renamed for the ECO's SPEF, hold
+       margin 12 ps, repeaters on ports short of setup)
+     - repairs done; detailed routing stopped at iteration 15 with 7
+       violations; no final database, flow reverted to the fourth attempt's
+     - -52.2 ps (flow, before routing)
+     - 
+     - +12.0 ps (flow, before routing)
+     - 
+     - 7 (router, stubborn; spacing by the scan enable tree)
+     - 2,745 cells added; port skew 54.1 ps at SS before routing; three more
+       runs stopped earlier
    * - flat_timing_3 (v6 with the signed-off partition)
      - flat timing, four corner and mode runs
      - -199.6 ps (SS func, scan-in paths)
@@ -352,6 +363,14 @@ the cause, the fix and the report lines.
      - -197.5 ps (SS func, scan-in paths)
      - -36.1 ns
      - -42.5 ps (FF, inside partitions; met at the top)
+     - 
+     - 
+     - 518,849 drivers annotated
+   * - flat_timing_5 (the same, port budgets on sign-off's reference)
+     - flat timing, four corner and mode runs
+     - -70.9 ps (SS func, ``scan_out[6]``); -69.0 ps inside partitions (scan inputs)
+     - -0.6 ns
+     - -42.5 ps (FF, inside partitions); -14.6 ps at the top
      - 
      - 
      - 518,849 drivers annotated
