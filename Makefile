@@ -14,7 +14,8 @@ include flow/common/check_layout.mk
 include tests/coverage/coverage.mk
 include flow/common/flat_timing.mk
 
-.PHONY: all handoff check check-model check-cases bench-part bench-top early model signoff clean
+.PHONY: all handoff check check-model check-cases bench-part bench-top early model signoff clean \
+  mutant-proofs
 
 all: handoff
 
@@ -73,6 +74,11 @@ bench-part:
 
 bench-top:
 	signoff run signoff/upp_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top
+
+# the equivalence proof of a surviving mutant and its two negative checks,
+# outside CI (about a minute)
+mutant-proofs:
+	tests/proofs/run.sh
 
 early: part-place part-placed-views
 	signoff run signoff/upp_part.toml --early $(PART_PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part.early

@@ -55,7 +55,7 @@
       "+test=random2 +seed=2",
       "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=review",
-      "+test=age",
+      "+test=age,entry_age,half_expiry,fill_race",
       "+test=cases"
     ]
   },

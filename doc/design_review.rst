@@ -113,7 +113,7 @@ covers it. Bench runs are named as in the design's bench list
      - A full half that is neither pending nor being read becomes free at
        ``AGE_LIMIT`` (4,096-cycle ticks, about 1 ms by default), well below
        the sixteen slots after which slot numbers repeat.
-     - bench run ``test=age``
+     - bench run ``test=age``, with ``entry_age`` and ``half_expiry`` in the same run
    * - C2
      - Sign-off's shift mode held ``scan_en`` at 1 on the port, which also
        holds the clock gates' test enables, so the gated flops (over 90%) got
@@ -152,7 +152,7 @@ covers it. Bench runs are named as in the design's bench list
        next slot 5 sixteen slots later while holding a credit all the while.
      - high
      - A descriptor also retires at its age limit and returns its credit.
-     - bench run ``test=age``
+     - bench run ``test=age``, with ``entry_age`` and ``half_expiry`` in the same run
    * - C6
      - Reset after word 400 of a layer-symbol. The beamformer is not reset and
        carries on with words whose ``bf_first`` is 0. Waiting for

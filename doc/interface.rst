@@ -265,7 +265,8 @@ Where requests meet
    * - writer and reader on one half
      - never at once: the writer claims only a free half, or a full half that
        the reader is not using and that no queued descriptor needs; a first
-       word waits with ``bf_ready`` low until one exists
+       word waits until one exists, and the partition's two-entry input
+       buffer takes that word and one more before ``bf_ready`` falls
    * - two full halves both pending
      - the reader serves the half that became full first
    * - two descriptors for one layer-symbol

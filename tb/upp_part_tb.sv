@@ -79,6 +79,10 @@ module upp_part_tb;
 
   int bf_queue [$];
   int bf_need [$];
+  int bf_number [$];
+  int bf_pushed;
+  int bf_current;
+  int bf_word_number;
   bit bf_active;
   bit bf_continuing;
   int bf_word_prb [BF_MAX_WORDS];
@@ -160,23 +164,41 @@ module upp_part_tb;
     end
 
     if (cp_valid && cp_ready && cp_current >= 0) begin
-      if (mem[cp_current][113]) begin
-        probe_cycle[0] = cycle;
-        probe_open[0] = 1'b1;
+      if (mem[cp_current][114])
+        race_accepted(cp_current);
+      else begin
+        if (mem[cp_current][113]) begin
+          probe_cycle[0] = cycle;
+          probe_open[0] = 1'b1;
+        end
+        mark_done();
       end
-      mark_done();
       cp_current = -1;
     end
 
     if (cp_abandon) begin
       cp_abandon = 1'b0;
       if (cp_current >= 0) begin
-        mark_done();
+        if (!mem[cp_current][114])
+          mark_done();
         cp_current = -1;
       end
       while (cp_queue.size() > 0) begin
         void'(cp_queue.pop_front());
         mark_done();
+      end
+    end
+
+    // a race descriptor goes in its own cycle, ahead of queued words
+    if (cp_current < 0) begin
+      int r;
+      r = race_pick();
+      if (r >= 0) begin
+        cp_current = race_address[r];
+        if (credits > 0)
+          credits--;
+        else
+          fail($sformatf("no credit for race descriptor %0d", mem[cp_current][83:72]));
       end
     end
 
@@ -240,6 +262,10 @@ module upp_part_tb;
 
   always @(posedge clk) begin
     if (bf_valid && bf_ready) begin
+      if (bf_first)
+        first_word_at[0][bf_word_number] = cycle;
+      if (bf_last)
+        last_word_at[0][bf_word_number] = cycle;
       bf_position++;
       if (bf_position == bf_words) begin
         bf_active = 1'b0;
@@ -255,16 +281,19 @@ module upp_part_tb;
         bf_active = 1'b0;
       bf_queue.delete();
       bf_need.delete();
+      bf_number.delete();
     end
     if (!bf_valid || bf_ready || (bf_abandon && !bf_continuing)) begin
       if (!bf_active && may_start()) begin
         void'(bf_need.pop_front());
+        bf_current = bf_number.pop_front();
         load_bf(bf_queue.pop_front());
       end
       if (bf_active && (bf_continuing || chance(bf_percent))) begin
         int prb;
         prb = bf_word_prb[bf_position];
         bf_valid <= 1'b1;
+        bf_word_number <= bf_current;
         bf_data <= bf_any_word(bf_seed, prb, bf_word_index[bf_position]);
         bf_prb <= 9'(prb);
         bf_tag <= bf_tag_value;
@@ -330,7 +359,8 @@ module upp_part_tb;
   task automatic idle_drivers();
     do
       @(negedge clk);
-    while (cp_current >= 0 || cp_queue.size() > 0 || bf_active || bf_queue.size() > 0);
+    while (cp_current >= 0 || cp_queue.size() > 0 || bf_active || bf_queue.size() > 0
+           || races_waiting());
   endtask
 
   task automatic sync_point(int address);
@@ -388,6 +418,9 @@ module upp_part_tb;
     int pc;
     int stop;
     int seed;
+    string test_list;
+    string case_names[$];
+    longint cycle_limit;
     cycle = 0;
     errors = 0;
     max_latency = 16;
@@ -414,6 +447,8 @@ module upp_part_tb;
     drops = 0;
     bf_active = 1'b0;
     bf_continuing = 1'b0;
+    bf_current = 0;
+    bf_word_number = 0;
     bf_words = 0;
     bf_position = 0;
     bf_seed = '0;
@@ -433,7 +468,7 @@ module upp_part_tb;
     bf_forced = $value$plusargs("bf_percent=%d", bf_percent);
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
@@ -442,88 +477,111 @@ module upp_part_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e3779b9 ^ seed;
-    load_case($sformatf("%s/%s_part.hex", directory, test_name));
-    max_cycles = longint'(mem[0][63:32]);
-    void'($value$plusargs("max_cycles=%d", max_cycles));
-    pc = int'(mem[1][127:96]);
-    stop = pc + int'(mem[1][95:64]);
-    $display("case %s: %0d script words, %0d expected sections", test_name, mem[1][95:64],
-             mem[1][31:0]);
-
-    while (pc < stop) begin
-      logic [127:0] command;
-      command = mem[pc];
-      case (command[127:120])
-        OP_CP: begin
-          cp_queue.push_back(pc);
-          cp_issued++;
-          pc++;
-        end
-        OP_BF: begin
-          bf_queue.push_back(pc);
-          bf_need.push_back(cp_issued);
-          pc += command[112] ? 4 : 1;
-        end
-        OP_SYNC: begin
-          sync_point(pc);
-          pc += 1 + PARTS;
-        end
-        OP_WAIT: begin
-          repeat (int'(command[31:0])) @(negedge clk);
-          pc++;
-        end
-        OP_RESET: begin
-          reset_dut(command);
-          pc++;
-        end
-        OP_EGREADY: begin
-          if (!eg_forced)
-            eg_percent = int'(command[7:0]);
-          pc++;
-        end
-        OP_BFRATE: begin
-          if (!bf_forced)
-            bf_percent = int'(command[7:0]);
-          pc++;
-        end
-        OP_PACE: begin
-          pace_period = int'(command[31:0]);
-          pc++;
-        end
-        OP_MEASURE: begin
-          start_measure(int'(command[7:0]));
-          pc++;
-        end
-        OP_FIGURE: begin
-          if (int'(command[7:0]) == FIG_LATENCY && probe_open[0])
-            fail("latency probe without a message");
-          print_figure(int'(command[7:0]));
-          pc++;
-        end
-        OP_MARK: begin
-          if (command[0]) begin
-            $display("FIGURE window_start_ns %0d", ns(mark_start));
-            $display("FIGURE window_end_ns %0d", ns(last_word_cycle > mark_start ? last_word_cycle : cycle));
-          end else
-            mark_start = cycle;
-          pc++;
-        end
-        OP_END: begin
-          pc = stop;
-        end
-        default: begin
-          fail($sformatf("unknown script word %h at %0d", command, pc));
-          pc = stop;
-        end
-      endcase
+    // One run may chain several cases (+test=NAME,NAME), each opening with its own reset.
+    split_names(test_list, case_names);
+    if (case_names.size() == 0) begin
+      $display("BENCH FAIL: no case named in +test=%s", test_list);
+      $finish;
     end
+    foreach (case_names[n]) begin
+      test_name = case_names[n];
+      load_case($sformatf("%s/%s_part.hex", directory, test_name));
+      max_cycles = cycle + longint'(mem[0][63:32]);
+      bf_pushed = 0;
+      if ($value$plusargs("max_cycles=%d", cycle_limit))
+        max_cycles = cycle + cycle_limit;
+      pc = int'(mem[1][127:96]);
+      stop = pc + int'(mem[1][95:64]);
+      $display("case %s: %0d script words, %0d expected sections", test_name, mem[1][95:64],
+               mem[1][31:0]);
 
-    idle_drivers();
-    repeat (QUIET) @(negedge clk);
-    final_check(0);
-    $display("partition: %0d egress words, %0d sections in the last epoch, %0d held back, %0d credits",
-             words_seen[0], epoch_matched[0], drops, credits);
-    $display("case %s: %0d cycles", test_name, cycle);
+      while (pc < stop) begin
+        logic [127:0] command;
+        command = mem[pc];
+        case (command[127:120])
+          OP_CP: begin
+            // A race descriptor waits for its reference word and is not counted
+            // among the words that later layer-symbols wait for.
+            if (command[114]) begin
+              add_race(pc);
+              pc += 2;
+            end else begin
+              cp_queue.push_back(pc);
+              cp_issued++;
+              pc++;
+            end
+          end
+          OP_BF: begin
+            bf_queue.push_back(pc);
+            bf_need.push_back(cp_issued);
+            bf_number.push_back(bf_pushed++);
+            pc += command[112] ? 4 : 1;
+          end
+          OP_SYNC: begin
+            sync_point(pc);
+            pc += 1 + PARTS;
+          end
+          OP_WAIT: begin
+            if (command[112])
+              while (races_waiting())
+                @(negedge clk);
+            repeat (int'(command[31:0])) @(negedge clk);
+            pc++;
+          end
+          OP_RESET: begin
+            reset_dut(command);
+            pc++;
+          end
+          OP_EGREADY: begin
+            if (!eg_forced)
+              eg_percent = int'(command[7:0]);
+            pc++;
+          end
+          OP_BFRATE: begin
+            if (!bf_forced)
+              bf_percent = int'(command[7:0]);
+            pc++;
+          end
+          OP_PACE: begin
+            pace_period = int'(command[31:0]);
+            pc++;
+          end
+          OP_MEASURE: begin
+            start_measure(int'(command[7:0]));
+            pc++;
+          end
+          OP_FIGURE: begin
+            if (int'(command[7:0]) == FIG_LATENCY && probe_open[0])
+              fail("latency probe without a message");
+            print_figure(int'(command[7:0]));
+            pc++;
+          end
+          OP_MARK: begin
+            if (command[0]) begin
+              $display("FIGURE window_start_ns %0d", ns(mark_start));
+              $display("FIGURE window_end_ns %0d", ns(last_word_cycle > mark_start ? last_word_cycle : cycle));
+            end else
+              mark_start = cycle;
+            pc++;
+          end
+          OP_END: begin
+            pc = stop;
+          end
+          default: begin
+            fail($sformatf("unknown script word %h at %0d", command, pc));
+            pc = stop;
+          end
+        endcase
+      end
+
+      idle_drivers();
+      repeat (QUIET) @(negedge clk);
+      final_check(0);
+      check_races(SETTLE);
+      $display("partition: %0d egress words, %0d sections in the last epoch, %0d held back, %0d credits",
+               words_seen[0], epoch_matched[0], drops, credits);
+      $display("case %s: %0d cycles", test_name, cycle);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

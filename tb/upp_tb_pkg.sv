@@ -6,6 +6,7 @@ package upp_tb_pkg;
   localparam int PARTS = 8;
   localparam int MAX_MESSAGES = 4096;
   localparam int MAX_ERRORS = 12;
+  localparam int MAX_RACES = 256;
   localparam int BF_MAX_WORDS = 3 * 384 + 7;
   localparam logic [31:0] MAGIC = 32'h55505043;
 
@@ -25,10 +26,12 @@ package upp_tb_pkg;
 
   localparam logic [7:0] CP_DROP = 8'h01;
   localparam logic [7:0] CP_PROBE = 8'h02;
+  localparam logic [7:0] CP_RACE = 8'h04;
   localparam logic [7:0] BF_BITMAP = 8'h01;
   localparam logic [7:0] BF_NO_LAST = 8'h02;
   localparam logic [7:0] BF_EXTRA = 8'h04;
   localparam logic [7:0] RESET_CONTINUE = 8'h01;
+  localparam logic [7:0] WAIT_RACES = 8'h01;
 
   localparam int FIG_DENSE = 1;
   localparam int FIG_SPARSE = 2;
@@ -39,6 +42,9 @@ package upp_tb_pkg;
   // rates and latency that the specification's budgets promise
   localparam int MIN_DENSE_RATE = 3960;
   localparam int MIN_SPARSE_RATE = 3000;
+  // One 10-PRB section alone in a message fills 4 words in 4 cycles, so only its
+  // header bytes keep it below 3 REs a cycle.
+  localparam int MIN_SHORT_RATE = 2500;
   int max_latency = 20;
 
   // parser states
@@ -51,6 +57,7 @@ package upp_tb_pkg;
   logic [127:0] mem [MEMORY_WORDS];
   int section_base;
   bit matched [MEMORY_WORDS];
+  bit came [MEMORY_WORDS];
   string test_name;
   longint cycle;
   real period_ns;
@@ -95,6 +102,23 @@ package upp_tb_pkg;
   int latency_count;
   longint mark_start;
 
+  // acceptance cycles of each layer-symbol's first and last word, by its number
+  // in the case
+  longint first_word_at [PARTS][int];
+  longint last_word_at [PARTS][int];
+
+  // race descriptors, each timed from a word of a layer-symbol
+  int race_count;
+  int race_address [MAX_RACES];
+  int race_part [MAX_RACES];
+  int race_filled [MAX_RACES];
+  int race_later [MAX_RACES];
+  bit race_from_later [MAX_RACES];
+  int race_delay [MAX_RACES];
+  int race_entry [MAX_RACES];
+  int race_state [MAX_RACES];
+  longint race_sent [MAX_RACES];
+
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL cycle %0d test %s: %s", cycle, test_name, text);
@@ -104,11 +128,24 @@ package upp_tb_pkg;
     end
   endfunction
 
+  // case names of one run
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++)
+      if (k == text.len() || text.getc(k) == ",") begin
+        if (k > start)
+          names.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
   // case file
   function automatic void load_case(string path);
     for (int a = 0; a < MEMORY_WORDS; a++) begin
       mem[a] = '0;
       matched[a] = 1'b0;
+      came[a] = 1'b0;
     end
     $readmemh(path, mem);
     if (mem[0][127:96] != MAGIC) begin
@@ -127,7 +164,10 @@ package upp_tb_pkg;
       message_count[p] = 0;
       probe_open[p] = 1'b0;
       words_seen[p] = 0;
+      first_word_at[p].delete();
+      last_word_at[p].delete();
     end
+    race_count = 0;
     latency_max = 0;
     latency_count = 0;
     measuring = 1'b0;
@@ -341,7 +381,9 @@ package upp_tb_pkg;
   function automatic void end_section(int p);
     if (entry[p] >= 0) begin
       matched[entry[p]] = 1'b1;
-      epoch_matched[p]++;
+      came[entry[p]] = 1'b1;
+      if (!entry_optional(entry[p]))
+        epoch_matched[p]++;
       advance_open(p);
     end
     message_sections[p]++;
@@ -476,6 +518,170 @@ package upp_tb_pkg;
     end
   endfunction
 
+  // race descriptors
+  localparam int RACE_WAITING = 0;
+  localparam int RACE_SENDING = 1;
+  localparam int RACE_SENT = 2;
+
+  function automatic void add_race(int address);
+    logic [127:0] command;
+    logic [127:0] timing;
+    int r;
+    command = mem[address];
+    timing = mem[address + 1];
+    if (race_count >= MAX_RACES) begin
+      fail($sformatf("more than %0d race descriptors in one case", MAX_RACES));
+      return;
+    end
+    r = race_count++;
+    race_address[r] = address;
+    race_part[r] = int'(command[111:104]);
+    race_filled[r] = int'(timing[127:96]);
+    race_later[r] = int'(timing[95:64]);
+    race_from_later[r] = timing[56];
+    race_delay[r] = int'(timing[47:32]);
+    race_entry[r] = list_start[race_part[r]] + int'(timing[31:0]);
+    race_state[r] = RACE_WAITING;
+    race_sent[r] = -1;
+  endfunction
+
+  // cycle in which race descriptor r is due at the cp port, -1 while its
+  // reference word has not come
+  function automatic longint race_due(int r);
+    int p;
+    p = race_part[r];
+    if (race_from_later[r]) begin
+      if (!last_word_at[p].exists(race_later[r]))
+        return -1;
+      return last_word_at[p][race_later[r]] + race_delay[r];
+    end
+    if (!first_word_at[p].exists(race_filled[r]))
+      return -1;
+    return first_word_at[p][race_filled[r]] + race_delay[r];
+  endfunction
+
+  // The race descriptor to present now, so that the port accepts it in the
+  // next cycle, or -1. The reference word may be seen one cycle late, so a
+  // delay below 2 cannot be kept.
+  function automatic int race_pick();
+    int best;
+    longint best_due;
+    best = -1;
+    best_due = 0;
+    for (int r = 0; r < race_count; r++) begin
+      longint due;
+      if (race_state[r] != RACE_WAITING)
+        continue;
+      due = race_due(r);
+      if (due < 0 || due > cycle + 1)
+        continue;
+      if (best < 0 || due < best_due) begin
+        best = r;
+        best_due = due;
+      end
+    end
+    if (best >= 0) begin
+      if (best_due < cycle + 1)
+        fail($sformatf("partition %0d: race descriptor at script word %0d sent %0d cycles late",
+                       race_part[best], race_address[best], cycle + 1 - best_due));
+      race_state[best] = RACE_SENDING;
+    end
+    return best;
+  endfunction
+
+  function automatic void race_accepted(int address);
+    for (int r = 0; r < race_count; r++)
+      if (race_address[r] == address && race_state[r] == RACE_SENDING) begin
+        race_state[r] = RACE_SENT;
+        race_sent[r] = cycle;
+      end
+  endfunction
+
+  function automatic bit races_waiting();
+    for (int r = 0; r < race_count; r++)
+      if (race_state[r] != RACE_SENT)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // cycles from the last word of the raced layer-symbol to the descriptor
+  function automatic longint race_offset(int r);
+    return race_sent[r] - last_word_at[race_part[r]][race_filled[r]];
+  endfunction
+
+  // A race descriptor accepted before the last word of the layer-symbol it
+  // asks for must be served. One accepted `settle` cycles after the last word
+  // of the second layer-symbol after that one must not, because the two have
+  // each claimed a half by then. Between the two the outcome depends on the
+  // cycle in which the writer reclaims the half, which the ports do not show,
+  // but it changes only once along a sweep of trials that differ in nothing
+  // else: from served to not served as the descriptor comes later. A case
+  // holds one sweep for each partition.
+  function automatic void check_races(int settle);
+    for (int p = 0; p < PARTS; p++) begin
+      int members[$];
+      longint lost_from;
+      bit any_lost;
+      string outcomes;
+
+      for (int r = 0; r < race_count; r++)
+        if (race_part[r] == p)
+          members.push_back(r);
+      if (members.size() == 0)
+        continue;
+
+      // earliest loss
+      any_lost = 1'b0;
+      lost_from = 0;
+      foreach (members[k]) begin
+        int r;
+        r = members[k];
+        if (race_sent[r] < 0 || !last_word_at[p].exists(race_filled[r])
+            || !last_word_at[p].exists(race_later[r])) begin
+          fail($sformatf("partition %0d: race descriptor at script word %0d or its layer-symbols never went",
+                         p, race_address[r]));
+          return;
+        end
+        if (!came[race_entry[r]] && (!any_lost || race_offset(r) < lost_from)) begin
+          lost_from = race_offset(r);
+          any_lost = 1'b1;
+        end
+      end
+
+      // in order of offset
+      for (int k = 1; k < members.size(); k++)
+        for (int j = k; j > 0 && race_offset(members[j - 1]) > race_offset(members[j]); j--) begin
+          int r;
+          r = members[j - 1];
+          members[j - 1] = members[j];
+          members[j] = r;
+        end
+
+      outcomes = "";
+      foreach (members[k]) begin
+        int r;
+        longint offset;
+        longint after_later;
+        bit served;
+        r = members[k];
+        offset = race_offset(r);
+        after_later = race_sent[r] - last_word_at[p][race_later[r]];
+        served = came[race_entry[r]];
+        outcomes = {outcomes, $sformatf(" %0d:%s", offset, served ? "served" : "lost")};
+        if (offset < 0 && !served)
+          fail($sformatf("partition %0d: section %s accepted %0d cycles before the last word of its layer-symbol never came",
+                         p, section_text(race_entry[r]), -offset));
+        if (after_later >= settle && served)
+          fail($sformatf("partition %0d: section %s came, although its descriptor was accepted %0d cycles after two later layer-symbols had taken the halves",
+                         p, section_text(race_entry[r]), after_later));
+        if (served && any_lost && offset >= lost_from)
+          fail($sformatf("partition %0d: section %s came with its descriptor %0d cycles after the last word, but one at %0d cycles was lost",
+                         p, section_text(race_entry[r]), offset, lost_from));
+      end
+      $display("race sweep, partition %0d, cycles from the last word:%s", p, outcomes);
+    end
+  endfunction
+
   // figures
   function automatic void start_measure(int kind);
     measuring = 1'b1;
@@ -559,6 +765,9 @@ package upp_tb_pkg;
                    best);
           if (kind == FIG_SPARSE && best < MIN_SPARSE_RATE)
             fail($sformatf("sparse rate %0d below %0d per 1000 cycles", best, MIN_SPARSE_RATE));
+          if (kind == FIG_SHORT && best < MIN_SHORT_RATE)
+            fail($sformatf("short section rate %0d below %0d per 1000 cycles", best,
+                           MIN_SHORT_RATE));
         end
       end
       FIG_LATENCY: begin

@@ -80,6 +80,10 @@ module upp_top_tb;
 
   int bf_queue [PARTS][$];
   int bf_need [PARTS][$];
+  int bf_number [PARTS][$];
+  int bf_pushed [PARTS];
+  int bf_current [PARTS];
+  int bf_word_number [PARTS];
   bit bf_active [PARTS];
   bit bf_continuing [PARTS];
   int bf_word_prb [PARTS][BF_MAX_WORDS];
@@ -130,14 +134,18 @@ module upp_top_tb;
     if (cp_valid && cp_ready && cp_current >= 0) begin
       int p;
       p = int'(mem[cp_current][111:104]);
-      if (mem[cp_current][112] && p < PARTS)
-        drop_due[p].push_back(cycle + 2);
-      if (mem[cp_current][113] && p < PARTS) begin
-        probe_cycle[p] = cycle;
-        probe_open[p] = 1'b1;
+      if (mem[cp_current][114])
+        race_accepted(cp_current);
+      else begin
+        if (mem[cp_current][112] && p < PARTS)
+          drop_due[p].push_back(cycle + 2);
+        if (mem[cp_current][113] && p < PARTS) begin
+          probe_cycle[p] = cycle;
+          probe_open[p] = 1'b1;
+        end
+        cp_done++;
+        cp_done_at.push_back(cycle);
       end
-      cp_done++;
-      cp_done_at.push_back(cycle);
       cp_current = -1;
     end
 
@@ -159,8 +167,10 @@ module upp_top_tb;
     if (cp_abandon) begin
       cp_abandon = 1'b0;
       if (cp_current >= 0) begin
-        cp_done++;
-        cp_done_at.push_back(cycle);
+        if (!mem[cp_current][114]) begin
+          cp_done++;
+          cp_done_at.push_back(cycle);
+        end
         cp_current = -1;
       end
       while (cp_queue.size() > 0) begin
@@ -168,6 +178,14 @@ module upp_top_tb;
         cp_done++;
         cp_done_at.push_back(cycle);
       end
+    end
+
+    // a race descriptor goes in its own cycle, ahead of queued words
+    if (cp_current < 0) begin
+      int r;
+      r = race_pick();
+      if (r >= 0)
+        cp_current = race_address[r];
     end
 
     if (cp_current < 0 && cp_queue.size() > 0)
@@ -225,6 +243,10 @@ module upp_top_tb;
   always @(posedge clk) begin
     for (int p = 0; p < PARTS; p++) begin
       if (bf_valid[p] && bf_ready[p]) begin
+        if (bf_first[p])
+          first_word_at[p][bf_word_number[p]] = cycle;
+        if (bf_last[p])
+          last_word_at[p][bf_word_number[p]] = cycle;
         bf_position[p]++;
         if (bf_position[p] == bf_words[p]) begin
           bf_active[p] = 1'b0;
@@ -240,10 +262,12 @@ module upp_top_tb;
           bf_active[p] = 1'b0;
         bf_queue[p].delete();
         bf_need[p].delete();
+        bf_number[p].delete();
       end
       if (!bf_valid[p] || bf_ready[p] || (bf_abandon && !bf_continuing[p])) begin
         if (!bf_active[p] && may_start(p)) begin
           void'(bf_need[p].pop_front());
+          bf_current[p] = bf_number[p].pop_front();
           load_bf(p, bf_queue[p].pop_front());
         end
         if (bf_active[p] && (bf_continuing[p] || chance(bf_percent))) begin
@@ -252,6 +276,7 @@ module upp_top_tb;
           prb = bf_word_prb[p][bf_position[p]];
           k = bf_word_index[p][bf_position[p]];
           bf_valid[p] <= 1'b1;
+          bf_word_number[p] <= bf_current[p];
           bf_data[128 * p +: 128] <= bf_any_word(bf_seed[p], prb, k);
           bf_prb[9 * p +: 9] <= 9'(prb);
           bf_tag[11 * p +: 11] <= bf_tag_value[p];
@@ -341,7 +366,7 @@ module upp_top_tb;
     busy = 1'b1;
     while (busy) begin
       @(negedge clk);
-      busy = cp_current >= 0 || cp_queue.size() > 0;
+      busy = cp_current >= 0 || cp_queue.size() > 0 || races_waiting();
       for (int p = 0; p < PARTS; p++)
         busy |= bf_active[p] || bf_queue[p].size() > 0;
     end
@@ -404,6 +429,9 @@ module upp_top_tb;
     int pc;
     int stop;
     int seed;
+    string test_list;
+    string case_names[$];
+    longint cycle_limit;
     cycle = 0;
     errors = 0;
     rst_n = 1'b0;
@@ -438,6 +466,8 @@ module upp_top_tb;
     for (int p = 0; p < PARTS; p++) begin
       bf_active[p] = 1'b0;
       bf_continuing[p] = 1'b0;
+      bf_current[p] = 0;
+      bf_word_number[p] = 0;
       bf_words[p] = 0;
       bf_position[p] = 0;
       bf_seed[p] = '0;
@@ -449,7 +479,7 @@ module upp_top_tb;
     end
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
@@ -458,96 +488,120 @@ module upp_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e3779b9 ^ seed;
-    load_case($sformatf("%s/%s_top.hex", directory, test_name));
-    max_cycles = longint'(mem[0][63:32]);
-    void'($value$plusargs("max_cycles=%d", max_cycles));
-    pc = int'(mem[1][127:96]);
-    stop = pc + int'(mem[1][95:64]);
-    $display("case %s: %0d script words, %0d expected sections", test_name, mem[1][95:64],
-             mem[1][31:0]);
+    // One run may chain several cases (+test=NAME,NAME), each opening with its own reset.
+    split_names(test_list, case_names);
+    if (case_names.size() == 0) begin
+      $display("BENCH FAIL: no case named in +test=%s", test_list);
+      $finish;
+    end
+    foreach (case_names[n]) begin
+      test_name = case_names[n];
+      load_case($sformatf("%s/%s_top.hex", directory, test_name));
+      max_cycles = cycle + longint'(mem[0][63:32]);
+      for (int p = 0; p < PARTS; p++)
+        bf_pushed[p] = 0;
+      if ($value$plusargs("max_cycles=%d", cycle_limit))
+        max_cycles = cycle + cycle_limit;
+      pc = int'(mem[1][127:96]);
+      stop = pc + int'(mem[1][95:64]);
+      $display("case %s: %0d script words, %0d expected sections", test_name, mem[1][95:64],
+               mem[1][31:0]);
 
-    while (pc < stop) begin
-      logic [127:0] command;
-      command = mem[pc];
-      case (command[127:120])
-        OP_CP: begin
-          cp_queue.push_back(pc);
-          cp_issued++;
-          pc++;
-        end
-        OP_BF: begin
-          int p;
-          p = int'(command[111:104]);
-          bf_queue[p].push_back(pc);
-          bf_need[p].push_back(cp_issued);
-          pc += command[112] ? 4 : 1;
-        end
-        OP_SYNC: begin
-          sync_point(pc);
-          pc += 1 + PARTS;
-        end
-        OP_WAIT: begin
-          repeat (int'(command[31:0])) @(negedge clk);
-          pc++;
-        end
-        OP_RESET: begin
-          reset_dut(command);
-          pc++;
-        end
-        OP_EGREADY: begin
-          if (!eg_forced)
-            eg_percent = int'(command[7:0]);
-          pc++;
-        end
-        OP_BFRATE: begin
-          if (!bf_forced)
-            bf_percent = int'(command[7:0]);
-          pc++;
-        end
-        OP_PACE: begin
-          for (int p = 0; p < PARTS; p++)
-            if (command[111:104] == 8'hff || int'(command[111:104]) == p)
-              pace_period[p] = int'(command[31:0]);
-          pc++;
-        end
-        OP_MEASURE: begin
-          start_measure(int'(command[7:0]));
-          pc++;
-        end
-        OP_FIGURE: begin
-          if (int'(command[7:0]) == FIG_LATENCY)
+      while (pc < stop) begin
+        logic [127:0] command;
+        command = mem[pc];
+        case (command[127:120])
+          OP_CP: begin
+            // A race descriptor waits for its reference word and is not counted
+            // among the words that later layer-symbols wait for.
+            if (command[114]) begin
+              add_race(pc);
+              pc += 2;
+            end else begin
+              cp_queue.push_back(pc);
+              cp_issued++;
+              pc++;
+            end
+          end
+          OP_BF: begin
+            int p;
+            p = int'(command[111:104]);
+            bf_queue[p].push_back(pc);
+            bf_need[p].push_back(cp_issued);
+            bf_number[p].push_back(bf_pushed[p]++);
+            pc += command[112] ? 4 : 1;
+          end
+          OP_SYNC: begin
+            sync_point(pc);
+            pc += 1 + PARTS;
+          end
+          OP_WAIT: begin
+            if (command[112])
+              while (races_waiting())
+                @(negedge clk);
+            repeat (int'(command[31:0])) @(negedge clk);
+            pc++;
+          end
+          OP_RESET: begin
+            reset_dut(command);
+            pc++;
+          end
+          OP_EGREADY: begin
+            if (!eg_forced)
+              eg_percent = int'(command[7:0]);
+            pc++;
+          end
+          OP_BFRATE: begin
+            if (!bf_forced)
+              bf_percent = int'(command[7:0]);
+            pc++;
+          end
+          OP_PACE: begin
             for (int p = 0; p < PARTS; p++)
-              if (probe_open[p])
-                fail($sformatf("partition %0d: latency probe without a message", p));
-          print_figure(int'(command[7:0]));
-          pc++;
-        end
-        OP_MARK: begin
-          if (command[0]) begin
-            $display("FIGURE window_start_ns %0d", ns(mark_start));
-            $display("FIGURE window_end_ns %0d", ns(last_word_cycle > mark_start ? last_word_cycle : cycle));
-          end else
-            mark_start = cycle;
-          pc++;
-        end
-        OP_END: begin
-          pc = stop;
-        end
-        default: begin
-          fail($sformatf("unknown script word %h at %0d", command, pc));
-          pc = stop;
-        end
-      endcase
-    end
+              if (command[111:104] == 8'hff || int'(command[111:104]) == p)
+                pace_period[p] = int'(command[31:0]);
+            pc++;
+          end
+          OP_MEASURE: begin
+            start_measure(int'(command[7:0]));
+            pc++;
+          end
+          OP_FIGURE: begin
+            if (int'(command[7:0]) == FIG_LATENCY)
+              for (int p = 0; p < PARTS; p++)
+                if (probe_open[p])
+                  fail($sformatf("partition %0d: latency probe without a message", p));
+            print_figure(int'(command[7:0]));
+            pc++;
+          end
+          OP_MARK: begin
+            if (command[0]) begin
+              $display("FIGURE window_start_ns %0d", ns(mark_start));
+              $display("FIGURE window_end_ns %0d", ns(last_word_cycle > mark_start ? last_word_cycle : cycle));
+            end else
+              mark_start = cycle;
+            pc++;
+          end
+          OP_END: begin
+            pc = stop;
+          end
+          default: begin
+            fail($sformatf("unknown script word %h at %0d", command, pc));
+            pc = stop;
+          end
+        endcase
+      end
 
-    idle_drivers();
-    repeat (QUIET) @(negedge clk);
-    for (int p = 0; p < PARTS; p++) begin
-      final_check(p);
-      $display("partition %0d: %0d egress words, %0d sections in the last epoch, %0d drops", p,
-               words_seen[p], epoch_matched[p], drops_seen[p]);
+      idle_drivers();
+      repeat (QUIET) @(negedge clk);
+      for (int p = 0; p < PARTS; p++) begin
+        final_check(p);
+        $display("partition %0d: %0d egress words, %0d sections in the last epoch, %0d drops", p,
+                 words_seen[p], epoch_matched[p], drops_seen[p]);
+      end
+      check_races(SETTLE);
+      $display("case %s: %0d cycles", test_name, cycle);
     end
-    $display("case %s: %0d cycles", test_name, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -18,8 +18,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 from upp_model import (  # noqa: E402
-    NUM_PRB, QUEUE_DEPTH, REG_AGE_LIMIT, REG_ROUND_MODE, Descriptor, Tag, Top,
-    config_word, mix32,
+    NUM_PRB, QUEUE_DEPTH, REG_AGE_LIMIT, REG_ROUND_MODE, Descriptor, Section, Tag, Top,
+    config_word, mix32, prb_block, section_header, selected_res,
 )
 
 CASES_DIR = os.path.join(HERE, "cases")
@@ -47,6 +47,10 @@ OP_END = 0x0F
 # CP flags
 CP_DROP = 0x01
 CP_PROBE = 0x02
+CP_RACE = 0x04
+
+# WAIT flags
+WAIT_RACES = 0x01
 
 # BF flags
 BF_BITMAP = 0x01
@@ -69,6 +73,10 @@ ALL = 0xFF
 SYNC_QUIET = 256
 SYNC_DRAIN = 200
 
+# cycles after which the benches take a port transfer to have reached the logic
+# behind the port
+SETTLE = 16
+
 
 def word(op, flags=0, part=0, low=0):
     return (op << 120) | (flags << 112) | (part << 104) | low
@@ -90,6 +98,7 @@ class Case:
         self.sync_count = 0
         self.open_ends = set()
         self.parts = list(range(8)) if bench == "top" else [0]
+        self.layer_symbols = {}
 
     # helpers ----------------------------------------------------------------
 
@@ -136,6 +145,37 @@ class Case:
     def has_credit(self, part):
         return self.model(part).outstanding()[1] < QUEUE_DEPTH
 
+    def race(self, part, layer, slot, symbols, filled, later, delay, from_later=False,
+             start=0, count=1, mask=0xFFF, width=14):
+        """A descriptor for layer-symbol number `filled` of the partition that the
+        bench sends `delay` cycles after that layer-symbol's first word is
+        accepted, or after the last word of number `later` when `from_later` is
+        set. `later` must be the second layer-symbol after `filled`, which the
+        bench takes to have claimed a half by then. Whether the descriptor is
+        served depends on when the writer reclaims the half, so the model does
+        not see it. Its section is expected as optional, and the bench judges
+        the partition's race descriptors of a case together, as one sweep."""
+        assert delay >= 2, "the bench sees the reference word one cycle late"
+        section = self.next_section(part)
+        d = Descriptor(carrier=part // 2, layer=(part % 2) * 8 + layer, slot=slot,
+                       section=section, start_prb=start, num_prb=count, re_mask=mask,
+                       symbols=sum(1 << s for s in symbols), width=width)
+        assert d.valid()
+        model = self.model(part)
+        tag = self.layer_symbols[part][filled]
+        content = [c for c in model.history if c.tag == tag][-1]
+        res = selected_res(mask)
+        data = bytearray(section_header(section, start, count, mask, width, model.rounding))
+        for prb in range(start, start + count):
+            data += prb_block(content.samples(prb, res), width, model.rounding)
+        expected = Section(tag, bytes(data), count * len(res), model.epoch, d)
+        expected.optional = True
+        index = len(model.sections)
+        model.sections.append(expected)
+        self.script.append(word(OP_CP, CP_RACE, part, d.encode()))
+        self.script.append((filled << 96) | (later << 64) | ((1 if from_later else 0) << 56)
+                           | (delay << 32) | index)
+
     def config(self, address, value, part=None):
         w = config_word(address, value, part)
         self.top.cp(w)
@@ -161,6 +201,7 @@ class Case:
         if extra is not None:
             assert extra[0] in prbs and 1 <= extra[1] <= 7
         tag = Tag(layer, slot, symbol)
+        self.layer_symbols.setdefault(part, []).append(tag)
         words = 3 * len(prbs) + (extra[1] if extra else 0)
         cost = self.bf_factor * words + self.bf_slack
         # A last word with a PRB of 273 or more is discarded, and whether its
@@ -218,6 +259,13 @@ class Case:
         self.top.sync(length + delay, length + delay + (SYNC_DRAIN if truncate else 0))
         flags = (RESET_CONTINUE if carry_on else 0) | (RESET_TRUNCATE if truncate else 0)
         self.script.append(word(OP_RESET, flags, 0, (delay << 64) | length))
+
+    def pause(self, cycles, races=False):
+        """A pause in mid-traffic, after the race descriptors sent so far when
+        `races` is set; unlike wait() it is no sync point."""
+        for p in range(8):
+            self.top.clock.advance_part(p, cycles)
+        self.script.append(word(OP_WAIT, WAIT_RACES if races else 0, 0, cycles))
 
     def eg_ready(self, percent):
         self.script.append(word(OP_EGREADY, low=percent))
@@ -745,6 +793,86 @@ def case_age(case):
     case.sync()
 
 
+def case_entry_age(case):
+    parts = case.parts
+    case.reset(16)
+
+    # At a limit of 3 an entry at every queue position outlives one age tick,
+    # so its section comes with data sent after the tick.
+    case.config(REG_AGE_LIMIT, 3)
+    for p in parts:
+        for k in range(QUEUE_DEPTH):
+            case.desc(p, 2, 4, [3], start=4 * k, count=4, mask=0x842, width=8 + k % 9)
+    case.sync()
+    case.wait(4400)
+    for p in parts:
+        case.bf(p, 2, 4, 3, prbs=range(4 * QUEUE_DEPTH))
+    case.sync()
+
+
+def case_half_expiry(case):
+    parts = case.parts
+    case.reset(16)
+
+    # both halves age out at a limit of 1, with nothing queued for them
+    case.config(REG_AGE_LIMIT, 1)
+    for p in parts:
+        case.bf(p, 5, 1, 0, prbs=range(8))
+        case.bf(p, 5, 1, 1, prbs=range(8))
+    case.sync()
+    case.wait(4400)
+
+    # Both halves are free again, so the next two layer-symbols are held side
+    # by side until their late descriptor serves both.
+    case.config(REG_AGE_LIMIT, 255)
+    for p in parts:
+        case.bf(p, 5, 2, 0, prbs=range(30))
+        case.bf(p, 5, 2, 1, prbs=range(30))
+    case.sync()
+    for p in parts:
+        case.desc(p, 5, 2, [0, 1], start=0, count=30, mask=0x0F0, width=12)
+    case.sync()
+
+
+def case_fill_race(case):
+    parts = case.parts
+
+    # One trial a reset, each sending the race descriptor at another delay from
+    # T's first word. With egress held, half 1 is being read for C's section,
+    # so U can reclaim only T's half. The last trial sends the descriptor after
+    # W, by when U and W have each taken a half, so T's data are gone however
+    # long the reader stays on half 1. W also retires a lost descriptor by a
+    # later slot. At the top, T's first word comes 12 cycles later in each
+    # partition than in the one before, so the race descriptors never meet at
+    # the cp port.
+    trials = [(delay, False) for delay in range(2, 11)] + [(SETTLE, True)]
+    for delay, from_later in trials:
+        case.reset(16)
+        case.eg_ready(0)
+        for p in parts:
+            # six entries wait for a later slot, so the race descriptor takes
+            # queue position 6 once C has been taken
+            for k in range(6):
+                case.desc(p, 7, 4, [0], start=2 * k, count=2, mask=0x801, width=8)
+            case.desc(p, 0, 1, [1], start=0, count=NUM_PRB, mask=0x800, width=8)
+        for p in parts:
+            # X in half 0, never asked for
+            case.bf(p, 0, 1, 0, prbs=range(1 + 4 * p))
+            # D in half 1, for C
+            case.bf(p, 0, 1, 1, prbs=[0])
+            # T in half 0, and U and W behind it
+            case.bf(p, 0, 1, 2, prbs=range(2))
+            filled = len(case.layer_symbols[p]) - 1
+            case.bf(p, 0, 1, 3, prbs=[0])
+            case.bf(p, 0, 2, 0, prbs=[0])
+            later = len(case.layer_symbols[p]) - 1
+            case.race(p, 0, 1, [2], filled, later, delay, from_later,
+                      start=0, count=2, mask=0xA5A, width=11)
+        case.pause(8, races=True)
+        case.eg_ready(100)
+    case.sync()
+
+
 def case_cases(case):
     parts = case.parts
     case.reset(16)
@@ -1013,6 +1141,9 @@ CASES = [
     ("review", case_review, 200000, {}),
     ("age", case_age, 200000, dict(bf_slack=300)),
     ("cases", case_cases, 400000, {}),
+    ("entry_age", case_entry_age, 40000, {}),
+    ("half_expiry", case_half_expiry, 40000, {}),
+    ("fill_race", case_fill_race, 40000, {}),
 ]
 
 

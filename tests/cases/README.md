@@ -31,4 +31,7 @@ the data of the inverted seed.
 | reset | a reset in mid-traffic with the beamformer carrying on, traffic from the first cycle after reset, a reset restoring the configuration, written-PRB maps clear after a reset, a longer reset |
 | review | the design review cases R1 to R5 |
 | age | an age limit of zero, retirement by a later slot returning the credit of the last queue entry with ages stopped, an aged half not matched by the wrapped slot, expired descriptors returning their credits |
+| entry_age | a descriptor at every queue position outliving one age tick at an age limit of 3, its data sent 4,400 cycles later |
+| half_expiry | both halves aged out, then two layer-symbols held side by side for a late descriptor |
+| fill_race | a descriptor for a layer-symbol sent at each of nine delays around the cycle its half becomes full, while the next layer-symbol waits to reclaim the half and egress back-pressure keeps the other half in use, and once after two more layer-symbols have taken both halves; a reset before each trial |
 | cases | late descriptors on both halves, a descriptor after its message ended, a symbol sent twice, unwritten PRBs in both halves, a layer-symbol without its last word, discarded descriptors, reserved words, unknown registers, retirement by a later slot, retirement held back by a filling half, also at queue positions 8 and 15, a late descriptor behind nine waiting entries, discarded PRBs of 273 or more, words after the third of a PRB, every reMask in short sections, every count of selected REs per word in 21-PRB sections |
