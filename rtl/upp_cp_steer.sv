@@ -87,8 +87,13 @@ module upp_cp_steer import upp_pkg::*; (
     end
   end
 
+  // The pin registers load in every cycle that cp_ready is high, with or without
+  // cp_valid. A word is read only in the cycle after it is accepted: head_q under
+  // word_valid_q and each copy by its column register under column_enable_q,
+  // both registered from accept. A load without cp_valid therefore changes no
+  // output, and the clock gate's enable is a register, off the input path.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       head_q <= cp_data[95:90];
     end
   end
@@ -119,7 +124,7 @@ module upp_cp_steer import upp_pkg::*; (
     logic [95:0] word_q;
 
     (* keep *) always_ff @(posedge clk) begin
-      if (accept) begin
+      if (ready_q) begin
         word_q <= cp_data;
       end
     end

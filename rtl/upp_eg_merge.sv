@@ -154,8 +154,13 @@ module upp_eg_merge (
     .gated_clk   (data_clk)
   );
 
+  // The skid loads whenever the pin register holds a beat and a new one is
+  // taken, whether or not the framer stalls. It is read only while skid_valid_q
+  // is high, which rises only on a load into a stalled pin register, the loads
+  // that the stall alone would make. So eg_ready stays off the skid's clock gate
+  // enable, and reaches only the pin register and its gate.
   always_ff @(posedge data_clk) begin
-    if (take && !main_free) begin
+    if (take && main_valid_q) begin
       skid_control_q <= beat_control;
       skid_data_q <= {hold_q[1].data, beat_low.data};
     end

@@ -350,6 +350,32 @@ the cause, the fix and the report lines.
      - 7 (router, stubborn; spacing by the scan enable tree)
      - 2,745 cells added; port skew 54.1 ps at SS before routing; three more
        runs stopped earlier
+   * - upp_top_eco_4, sixth attempt (clock gate enables patched off the
+       inputs, scan output repeaters by length)
+     - final database; sign-off timing, clocks and electrical
+     - -17.5 ps (sign-off SS; flow before routing -16.2 ps)
+     - -21.9 ps (2 endpoints)
+     - -25.4 ps (sign-off FF, 244 endpoints)
+     - 
+     - 0 (router, 45 iterations)
+     - 687,468 um; 2,879 cells added; port skew 66.8 ps; 68 slew pins at SS
+   * - upp_top_eco_4, feed balance (``make top-feeds``)
+     - 15 stages placed and globally routed; detailed routing stopped in its
+       third attempt (DRT-1231 twice, then 547 violations after one pass)
+     - 
+     - 
+     - plan: every pair's pins +32.2 ps or better
+     - 
+     - not finished
+     - off by default (``TOP_FEEDS = 0``)
+   * - upp_part_mutants_2 (benches for mutant survivors)
+     - benches and mutants at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 28 of 30, 19 of 20; top 29 of 30, 20 of 20
    * - flat_timing_3 (v6 with the signed-off partition)
      - flat timing, four corner and mode runs
      - -199.6 ps (SS func, scan-in paths)

@@ -42,3 +42,14 @@ export TOP_ECO_ROUTE_FRESH   = 1
 # holds 320 ps.
 export TOP_ECO_PORT_REPEATER_SLEW_PS = 300
 export TOP_ECO_PORT_REPEATER_SPAN_UM = 90
+# and so does every net from a partition's pin buffer that is longer than this, the
+# scan outputs, of which the fourth attempt's route left 12 short of setup
+export TOP_ECO_PORT_REPEATER_LENGTH_UM = 120
+export TOP_ECO_PORT_REPEATER_DRIVERS = pin_buffer_*
+
+# Partition clock feeds balanced after the ECO (eco_feeds.tcl): a stacked BUFx12
+# stage moved the slacks at a pair's pins by 23.2 ps at SS and 13.2 ps at FF on a
+# probe of the fourth attempt's final database (runs/upp_top_eco_4.rst).
+export TOP_FEED_STAGE_SS_PS = 23.2
+export TOP_FEED_STAGE_FF_PS = 13.2
+export TOP_FEED_MAX_STAGES = 8

@@ -26,29 +26,20 @@ proc net_pin_lists {block} {
 }
 set net_pins [net_pin_lists $block]
 
-# Global routing as in the route stage (flow/upp_top/pre_global_route.tcl): its
-# layer adjustments and layers, clock nets on M5 to M7, and the partitions read as
-# plain cells while the router builds its grid, which otherwise has no M7 over
-# them. Without these, the first ECO to reach a final database routed its changed
-# nets around the lower partitions on M2 to M4: a 144 um input net read 59.3 fF
-# and 1,155 ps of slew at SS, against 33.4 fF on M7 in v6 (runs/upp_top_eco_2.rst).
-# The adjustments are copied here so that the route stage's inputs stay as v6
-# was built from them.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.2
-set_global_routing_layer_adjustment M7 0.15
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(TOP_MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-proc ::eco_start_global_route {} {
-  set master [[ord::get_db] findMaster upp_part]
-  $master setType CORE
-  set status [catch {global_route -start_incremental} result options]
-  $master setType BLOCK
-  return -options $options $result
+# Functional patch for the RTL's pin register and skid enables, which take the
+# cp_valid and eg_ready inputs off clock gate enables (flow/upp_top/eco_patch.tcl).
+# The nets that it rewires count as changed below.
+source $::env(TOP_ROOT)/flow/upp_top/eco_patch.tcl
+eco_patch_pin_copy_gate {u_cp_steer.g_pin_copy\[0\].word_q\[0\]$_DFF_P_} {u_cp_steer.cp_ready$*} cp_valid
+foreach merge {0 1 2 3} {
+  eco_patch_skid_gate $merge
 }
+
+# Global routing as in the route stage (flow/upp_top/eco_global_route.tcl).
+# Without it, the first ECO to reach a final database routed its changed nets
+# around the lower partitions on M2 to M4: a 144 um input net read 59.3 fF and
+# 1,155 ps of slew at SS, against 33.4 fF on M7 in v6 (runs/upp_top_eco_2.rst).
+source $::env(TOP_ROOT)/flow/upp_top/eco_global_route.tcl
 
 # Everything placed stays where it is: only the cells added here move.
 remove_fillers
@@ -149,7 +140,7 @@ repair_design -verbose
 # over the slew limit (flow/upp_top/eco_ports.tcl)
 source $::env(TOP_ROOT)/flow/upp_top/eco_ports.tcl
 set repeaters [eco_repeat_port_nets $::env(TOP_PIN_BUFFER) $::env(TOP_ECO_PORT_REPEATER_SPAN_UM) \
-  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS)]
+  $::env(TOP_ECO_PORT_REPEATER_SLEW_PS) $::env(TOP_ECO_PORT_REPEATER_LENGTH_UM) $::env(TOP_ECO_PORT_REPEATER_DRIVERS)]
 utl::info FLW 9665 "[llength $repeaters] repeaters on output port nets."
 unset_dont_touch $kept_nets
 set added [concat $clock_cells [lmap inst [$block getInsts] {

@@ -9,6 +9,11 @@
 # such net longer than span_um gets evenly spaced repeaters on the line from its
 # driver to the port buffer, in the channel that the net already runs in, where
 # the port buffer's input reads over slew_ps.
+# A net from a driver named like drivers that is longer than length_um gets them
+# whatever its slew: the ECO times the nets on the routed database that it starts
+# from, and the fourth attempt's fresh route left 12 of the partitions' scan
+# output nets, whose slew read under 300 ps, up to 63.3 ps short of setup at SS
+# (scan_out[6]: 230 ps from its pin buffer through the port buffer; v6 met them).
 # The caller legalises them with the ECO's other cells.
 #
 # Inputs were tried the same way in a probe on placement estimates: a repeater
@@ -67,7 +72,7 @@ proc eco_repeater_line {block master driver loads x1 y1 stages prefix} {
 # The walk from each output port to the net into its buffer is the one in
 # flow/upp_top/pin_buffers.tcl, kept apart so that the placement stage's inputs,
 # which v6 was built from, stay as they are.
-proc eco_repeat_port_nets {master_name span_um slew_ps} {
+proc eco_repeat_port_nets {master_name span_um slew_ps length_um drivers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
@@ -87,10 +92,11 @@ proc eco_repeat_port_nets {master_name span_um slew_ps} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [llength [$net getITerms]] != 2} { continue }
     set slew [eco_pin_slew $load]
-    if {$slew <= $slew_ps} { continue }
     lassign [$driver getAvgXY] found x0 y0
     lassign [$load getAvgXY] found x1 y1
     set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set long [expr {$span > $length_um && [string match $drivers [[$driver getInst] getName]]}]
+    if {$slew <= $slew_ps && !$long} { continue }
     set stages [expr {int(ceil($span / $span_um)) - 1}]
     if {$stages < 1} { continue }
     set line [eco_repeater_line $block $master $driver [list $load] $x1 $y1 $stages eco_port_repeater]
