@@ -93,18 +93,19 @@ estimate on the tree database.
      - 851.7 ps
      - runs/upp_top_grt_5.rst
    * - top, ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` for
-       a rising edge in its own Liberty views at SS, TT and FF (the ECO's
-       final database)
-     - 403.9 / 660.9, 318.3 / 502.3, 269.0 / 412.3 ps (v6: 403.0 / 664.9,
-       317.6 / 516.6, 269.9 / 428.2 ps); the maximum reads below the minimum,
-       which has not been explained, so neither figure should be used as the
-       top's insertion delay yet
-     - views/upp_top (runs/upp_top_eco_2.rst)
-   * - top, port skew at SS, TT and FF (limit 50 ps, the ECO's final database
-       on the signed-off partition's views)
-     - 62.5 and 53.1 ps on 40 and 8 of 3,902 port registers, met at FF (v6:
-       101.1, 88.2 and 79.4 ps)
-     - runs/upp_top_eco_2.rst
+       a rising edge in its own Liberty views at SS, TT and FF (the sixth ECO
+       attempt's final database)
+     - 403.2 / 658.3, 317.6 / 501.7, 269.0 / 411.9 ps (fourth attempt: 403.9 /
+       660.9, 318.3 / 502.3, 269.0 / 412.3 ps); the maximum reads below the
+       minimum, which has not been explained, so neither figure should be used
+       as the top's insertion delay yet
+     - views/upp_top (runs/upp_top_eco_4.rst)
+   * - top, port skew at SS, TT and FF (limit 50 ps, the sixth ECO attempt's
+       final database on the signed-off partition's views)
+     - 66.8, 57.2 and 50.9 ps on 37, 11 and 5 of 3,902 port registers
+       (fourth attempt: 62.5 and 53.1 ps, met at FF; v6: 101.1, 88.2 and 79.4
+       ps)
+     - runs/upp_top_eco_4.rst
 
 A partition's registers are clocked its insertion delay after its own clock
 pin, which its Liberty views give as ``max_clock_tree_path`` (the latest

@@ -232,6 +232,30 @@ The two enables and the scan outputs are mended. What is left:
   moved the path by 50 ps was not read.
 * Port skew grew by 4.3 ps at SS, worst ``u_cp_steer.cp_drop[4]`` again.
 
+Power and the other groups
+--------------------------
+
+``make power-report-top`` on the final database (53 minutes on 4 threads),
+committed as views/upp_top/power.txt::
+
+    workload     seq mW    comb mW   clock mW   cells mW    SRAM mW   total mW
+    burst        54.053     72.999     54.381    181.433     89.062    270.495
+    peak         62.867     80.756     59.742    203.365    203.494    406.859
+    idle          4.037      9.151     12.044     25.233     12.800     38.033
+    quarter      14.559     15.224     21.356     51.139     28.477     79.615
+    idle cells / burst cells 13.9%, at most 15%
+    quarter total / burst total 29.4%, at most 40%
+
+Against the fourth attempt, burst cells rose by 4.2 mW and idle cells by
+1.4 mW, some of it the pin registers and skids that now load more often. The
+peak workload draws 1.50 times burst. Sign-off's power group read 403.6 mW
+(``upp_top_e6p``), its static drop 1.75% on VDD and 1.78% on VSS, and the 24
+groups of ``upp_top_e6b`` passed or did not apply, among them equiv and rtl,
+which prove the patched netlist against the new synthesis and the RTL, gatesim
+and lvs. Scan shift passed on all 106 chains, the layout checks passed
+(clock gating 97.3%), and rebuilt passed on the committed views
+(``upp_top_e6r``). Flat timing is in runs/flat_timing_6.rst.
+
 What was not run
 ----------------
 
