@@ -357,7 +357,7 @@ the cause, the fix and the report lines.
      - -21.9 ps (2 endpoints)
      - -25.4 ps (sign-off FF, 244 endpoints)
      - 
-     - 0 (router, 45 iterations)
+     - 0 (router, 45 iterations); drc passes
      - 687,468 um; 2,879 cells added; port skew 66.8 ps; 68 slew pins at SS
    * - upp_top_eco_4, feed balance (``make top-feeds``)
      - 15 stages placed and globally routed; detailed routing stopped in its

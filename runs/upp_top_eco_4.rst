@@ -254,7 +254,8 @@ groups of ``upp_top_e6b`` passed or did not apply, among them equiv and rtl,
 which prove the patched netlist against the new synthesis and the RTL, gatesim
 and lvs. Scan shift passed on all 106 chains, the layout checks passed
 (clock gating 97.3%), and rebuilt passed on the committed views
-(``upp_top_e6r``). Flat timing is in runs/flat_timing_6.rst.
+(``upp_top_e6r``). drc passed on 713 of the die's 3,565 windows in 5,721 s
+(``upp_top_F_drc``). Flat timing is in runs/flat_timing_6.rst.
 
 What was not run
 ----------------
