@@ -5,7 +5,7 @@
 # clock pin. The cells that the ECO added within clear_um of it move away by their
 # own width plus padding, and the wires of the stuck pin's net and of the nets of
 # every cell within that distance, up to clear_pins pins each, are routed again.
-# Nets in kept never lose their wires there.
+# Nets in kept never lose their wires there, unless one of their own pins is stuck.
 #
 # With fresh set, every signal wire goes before each pass, kept nets' too, and the
 # router starts from the global routes' guides alone, as the stage route does. On
@@ -13,6 +13,9 @@
 # pass (25.7 and 25.3 minutes), and its retry after an abort started from the
 # aborted pass's wires and stalled at about 8,150 violations
 # (runs/upp_top_eco_1.rst).
+# With fresh at 2, the nets in kept keep their wires in every pass, unless one of
+# their pins is stuck: the clock nets that the ECO left alone then keep the delays
+# that it timed.
 proc route_eco {added kept drc_report clear_um clear_pins {fresh 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +26,7 @@ proc route_eco {added kept drc_report clear_um clear_pins {fresh 0}} {
       set dropped 0
       foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+        if {$fresh == 2 && [dict exists $kept [$net getName]]} { continue }
         odb::dbWire_destroy [$net getWire]
         incr dropped
       }
@@ -46,12 +50,16 @@ proc route_eco {added kept drc_report clear_um clear_pins {fresh 0}} {
       global_route -start_incremental
     }
     set nets {}
+    set stuck_nets {}
     set movers {}
     set clear [expr {round($clear_um * $dbu)}]
     foreach {line name} $stuck {
       set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
       set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-      if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        dict set stuck_nets [[$iterm getNet] getName] 1
+      }
       set box [$inst getBBox]
       foreach other_inst [$block getInsts] {
         set other [$other_inst getBBox]
@@ -91,7 +99,7 @@ proc route_eco {added kept drc_report clear_um clear_pins {fresh 0}} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     dict for {net_name net} $nets {
-      if {[dict exists $kept $net_name] && !$fresh} { continue }
+      if {[dict exists $kept $net_name] && $fresh != 1 && ![dict exists $stuck_nets $net_name]} { continue }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -allow_congestion

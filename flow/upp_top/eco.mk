@@ -25,6 +25,18 @@ export TOP_ECO_CLOCK_LATE_DERATE = 1.05
 # top alone.
 export TOP_ECO_HOLD_MARGIN_PS = 6
 export TOP_ECO_SETUP_MARGIN_PS = 0
+# Setup repair aims this far above zero: on the sixth attempt cp_data[0] into the
+# far pin register copy read met in the ECO and -17.5 ps at sign-off after the
+# route (runs/upp_top_eco_4.rst). Hold repair keeps the plain setup margin above.
+export TOP_ECO_SETUP_REPAIR_MARGIN_PS = 15
+# Design repair after hold repair aims this many percent under the slew and
+# capacitance limits: the sixth attempt's route left 68 pins at SS up to 25% over
+# the 320 ps limit, many of them on the hold buffers' nets, which the repair had
+# timed on placement estimates.
+export TOP_ECO_SLEW_MARGIN = 20
+# 1: design and hold repair again with the changed nets on their global routes
+# (eco.tcl); 0 on the seventh attempt (runs/upp_top_eco_5.rst)
+export TOP_ECO_GROUTE_REPAIR ?= 0
 
 # Free sites on each side of every added cell; pins that lose access (eco_route.tcl)
 export TOP_ECO_PADDING_SITES = 1
@@ -35,7 +47,9 @@ export TOP_ECO_CLEAR_PINS    = 16
 # 1: the router starts from the guides with every wire dropped (eco_route.tcl).
 # The router's pass over v6's kept wires took as long as a full pass, and its
 # retry stalled (runs/upp_top_eco_1.rst).
-export TOP_ECO_ROUTE_FRESH   = 1
+# 2: the same, but the clock nets that the ECO did not change keep their wires, so
+# that the route keeps the clock delays that the repairs timed on the extraction.
+export TOP_ECO_ROUTE_FRESH   = 2
 
 # Repeaters on output port nets (eco_ports.tcl): a net into a port buffer whose
 # input reads over the slew figure at SS gets a repeater every span. Sign-off
@@ -47,7 +61,7 @@ export TOP_ECO_PORT_REPEATER_SPAN_UM = 90
 export TOP_ECO_PORT_REPEATER_LENGTH_UM = 120
 export TOP_ECO_PORT_REPEATER_DRIVERS = pin_buffer_*
 
-# Partition clock feeds balanced after the ECO (eco_feeds.tcl): a stacked BUFx12
+# Partition clock feeds balanced in the ECO (eco_feeds.tcl): a stacked BUFx12
 # stage moved the slacks at a pair's pins by 23.2 ps at SS and 13.2 ps at FF on a
 # probe of the fourth attempt's final database (runs/upp_top_eco_4.rst).
 export TOP_FEED_STAGE_SS_PS = 23.2

@@ -41,21 +41,15 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl 
 # The ECO times the partitions on these views; in a full build they are PART_VIEWS.
 TOP_ECO_PART_VIEWS ?= $(PART_VIEWS)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl eco_patch.tcl \
-    eco_global_route.tcl) \
+    eco_global_route.tcl eco_feeds.tcl eco_extract.tcl net_names.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/netlist_edit.tcl flow/common/spef_nets.py flow/common/clock_gates.tcl \
-    flow/common/port_budgets.tcl flow/common/slack_report.tcl flow/upp_part/eco_extract.tcl) \
+    flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
   $(TOP_ECO_PART_VIEWS)/upp_part_slow.lib $(TOP_ECO_PART_VIEWS)/upp_part_fast.lib
-TOP_FEEDS_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, feed_extract.tcl eco_feeds.tcl feed_route.tcl \
-    net_names.tcl) $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl)
 # The final stage starts from the ECO's database, or from the routed database with
 # TOP_ECO = 0. The ECO's router reached 0 violations on v6 once it started from the
 # guides (runs/upp_top_eco_2.rst).
 TOP_ECO ?= 1
-# TOP_FEEDS = 1 adds the feed balance after the ECO (eco_feeds.tcl); its routing
-# did not finish within a session (runs/upp_top_eco_4.rst), so the final stage
-# takes the ECO's database.
-TOP_FEEDS ?= 0
-TOP_FINAL_BASE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_FEEDS)),feeds,eco),route)
+TOP_FINAL_BASE = $(if $(filter 1,$(TOP_ECO)),eco,route)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl \
     net_names.tcl) \
   $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) $(wildcard $(PART_VIEWS)/upp_part.gds)
@@ -80,8 +74,6 @@ $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha top-hash
 	$(call top_hash,$(TOP_ROUTE_INPUTS))
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha top-hash
 	$(call top_hash,$(TOP_ECO_INPUTS))
-$(TOP_STAMPS)/feeds.sha: $(TOP_STAMPS)/eco.sha top-hash
-	$(call top_hash,$(TOP_FEEDS_INPUTS))
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha top-hash
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
@@ -89,11 +81,10 @@ TOP_CTS_ODB = $(TOP_OUT)/cts.odb
 TOP_GRT_ODB = $(TOP_OUT)/grt.odb
 TOP_ROUTED_ODB = $(TOP_OUT)/routed.odb
 TOP_ECO_ODB = $(TOP_OUT)/eco.odb
-TOP_FEEDS_ODB = $(TOP_OUT)/feeds.odb
 TOP_FINAL_ODB = $(TOP_OUT)/final.odb
 TOP_FINAL_GDS = $(TOP_OUT)/final.gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-feeds top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 
 $(TOP_SYNTH_V): $(TOP_STAMPS)/synth.sha
 	$(TOP_ORFS) clean_synth
@@ -131,27 +122,14 @@ $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
 # patch, clock re-feeds, then slew, setup and hold repair and repeaters on long
 # output port nets. The
 # changed nets are routed again globally, and detailed routing then starts from the
-# guides of every net and runs to the end of its schedule (TOP_ECO_ROUTE_FRESH in
-# eco.mk). The extraction script is the partition's.
+# guides and runs to the end of its schedule (TOP_ECO_ROUTE_FRESH in eco.mk).
+# The partitions' clock feeds are balanced in the same stage (eco_feeds.tcl).
 include $(TOP_DIR)/eco.mk
 $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/upp_part/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco PART_VIEWS=$(TOP_ECO_PART_VIEWS)
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_ODB)
-
-# The partitions' clock feeds balanced on the ECO's extraction (eco_feeds.tcl)
-$(TOP_FEEDS_ODB): $(TOP_STAMPS)/feeds.sha $(TOP_ECO_ODB)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/feed_extract.tcl) RUN_LOG_NAME_STEM=5_5_feeds_extract \
-	  ECO_EXTRACT_ODB=5_4_eco.odb ECO_EXTRACT_SPEF=5_5_feeds.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_feeds.tcl) RUN_LOG_NAME_STEM=5_5_feeds PART_VIEWS=$(TOP_ECO_PART_VIEWS)
-	rm -f $(TOP_RESULTS)/5_5_feeds_clear.txt $(TOP_RESULTS)/5_5_feeds.odb
-	for attempt in 1 2 3 4 5; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/feed_route.tcl) RUN_LOG_NAME_STEM=5_5_feeds_route_$$attempt || exit 1; \
-	  if [ -f $(TOP_RESULTS)/5_5_feeds.odb ]; then break; fi; \
-	done
-	test -f $(TOP_RESULTS)/5_5_feeds.odb
-	cp $(TOP_RESULTS)/5_5_feeds.odb $(TOP_FEEDS_ODB)
 
 define top_final_copies
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
@@ -160,7 +138,7 @@ define top_final_copies
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
 endef
 ifeq ($(TOP_ECO),1)
-TOP_FINAL_START = $(if $(filter 1,$(TOP_FEEDS)),$(TOP_FEEDS_ODB),$(TOP_ECO_ODB))
+TOP_FINAL_START = $(TOP_ECO_ODB)
 $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_FINAL_START)
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_FINAL_START) $(TOP_RESULTS)/6_1_fill.odb
@@ -235,7 +213,6 @@ top-cts: $(TOP_CTS_ODB)
 top-grt: $(TOP_GRT_ODB)
 top-route: $(TOP_ROUTED_ODB)
 top-eco: $(TOP_ECO_ODB)
-top-feeds: $(TOP_FEEDS_ODB)
 top-final: $(TOP_FINAL_GDS)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open supplies on the

@@ -1,5 +1,7 @@
-# upp_top parasitics of the ECO's database for the feed balance, with nets named
-# apart from instances (flow/upp_top/net_names.tcl) so that every net is annotated
+# upp_top parasitics of a routed database (ECO_EXTRACT_ODB) for the ECO, written to
+# ECO_EXTRACT_SPEF, with nets named apart from instances (flow/upp_top/net_names.tcl)
+# so that every net is annotated. The ECO loads the same database and renames the
+# same nets alike.
 # Extraction drops the router's patches from the database in memory, so it runs in
 # a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
