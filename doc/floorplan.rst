@@ -382,12 +382,15 @@ that makes up the difference, and then repairs slew, setup and hold. On v6,
 before routing, it took the port registers more than 50 ps from the mean at SS
 from 31 to 24 (worst 101.1 to 54.2 ps) and hold from -37.4 to +6.0 ps, but its
 router stalled at about 8,150 violations (runs/upp_top_eco_1.rst). It now
-routes from the guides with every wire dropped, sets up the global router as
-the route stage does, with the partitions read as plain cells while the grid
-is built, and puts repeaters on the long output port nets. Its fourth attempt
-reached a final database with no routing violation, on which sign-off read
-port skew 62.5 ps at SS (40 over), register clock slew within its limit and
-hold -21.0 ps at FF (runs/upp_top_eco_2.rst). The final stage starts from it.
+routes from the guides with every wire dropped but those of the clock nets
+that it left alone, sets up the global router as the route stage does, with
+the partitions read as plain cells while the grid is built, and puts repeaters
+on the long output port nets. It also balances the partitions' clock feeds
+again on the routed wires, by stacked stages behind the spine's first buffer
+and beside the pairs' pins. Its seventh attempt reached a final database with
+no routing violation, on which sign-off read port skew 63.5 ps at SS (112
+over), register clock slew within its limit and hold -20.4 ps at FF on 27
+endpoints (runs/upp_top_eco_5.rst). The final stage starts from it.
 
 Bumps
 ~~~~~

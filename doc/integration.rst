@@ -93,19 +93,24 @@ estimate on the tree database.
      - 851.7 ps
      - runs/upp_top_grt_5.rst
    * - top, ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` for
-       a rising edge in its own Liberty views at SS, TT and FF (the sixth ECO
-       attempt's final database)
-     - 403.2 / 658.3, 317.6 / 501.7, 269.0 / 411.9 ps (fourth attempt: 403.9 /
-       660.9, 318.3 / 502.3, 269.0 / 412.3 ps); the maximum reads below the
+       a rising edge in its own Liberty views at SS, TT and FF (the seventh ECO
+       attempt's final database, whose feed balance delays the spine by three
+       stages)
+     - 429.6 / 727.4, 337.8 / 554.5, 285.0 / 455.3 ps (sixth attempt: 403.2 /
+       658.3, 317.6 / 501.7, 269.0 / 411.9 ps); the maximum reads below the
        minimum, which has not been explained, so neither figure should be used
        as the top's insertion delay yet
-     - views/upp_top (runs/upp_top_eco_4.rst)
-   * - top, port skew at SS, TT and FF (limit 50 ps, the sixth ECO attempt's
+     - views/upp_top (runs/upp_top_eco_5.rst)
+   * - top, clock arrival at SS and FF in flat timing: top registers' mean,
+       and the partitions' clock pins' mean
+     - 879.6 and 470.7 ps at SS; 543.8 and 300.8 ps at FF
+     - runs/flat_timing_7.rst
+   * - top, port skew at SS, TT and FF (limit 50 ps, the seventh ECO attempt's
        final database on the signed-off partition's views)
-     - 66.8, 57.2 and 50.9 ps on 37, 11 and 5 of 3,902 port registers
-       (fourth attempt: 62.5 and 53.1 ps, met at FF; v6: 101.1, 88.2 and 79.4
-       ps)
-     - runs/upp_top_eco_4.rst
+     - 63.5, 54.4 and 48.4 ps, with 112 and 8 of 3,902 port registers over
+       at SS and TT (sixth attempt: 66.8, 57.2 and 50.9 ps; v6: 101.1, 88.2
+       and 79.4 ps)
+     - runs/upp_top_eco_5.rst
 
 A partition's registers are clocked its insertion delay after its own clock
 pin, which its Liberty views give as ``max_clock_tree_path`` (the latest
@@ -187,8 +192,16 @@ with placement-estimated wires (runs/upp_top_grt_5.rst):
 The balance holds on estimated wires only. With the earlier feeds the pins
 came 25 to 50 ps later on the global routes than the tree step planned
 (runs/upp_top_cts_4.rst), and with the feeds up the channels and clock nets on
-M5 to M7, 28 to 38 ps later (runs/upp_top_cts_5.rst). The top on the run 2
-views has not been routed yet, so the routed balance is open.
+M5 to M7, 28 to 38 ps later (runs/upp_top_cts_5.rst). On v6's routed wires
+the first pair came about 64 ps late at FF. The ECO on the routed database
+therefore balances the feeds again on the extraction
+(``flow/upp_top/eco_feeds.tcl``): three stacked BUFx12 stages behind the
+spine's first buffer, and three, one and one beside the pins of the second,
+third and fourth pair, so that the first pair moves three stages earlier
+against the spine, the third and fourth two and the second none. On the
+seventh ECO attempt's final database flat timing reads 3 hold misses at FF
+inside the partitions, against 1,189 before (runs/upp_top_eco_5.rst,
+runs/flat_timing_7.rst).
 
 Reset
 -----

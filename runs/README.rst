@@ -368,6 +368,16 @@ the cause, the fix and the report lines.
      - 
      - not finished
      - off by default (``TOP_FEEDS = 0``)
+   * - upp_top_eco_5, seventh attempt (nets renamed for the ECO's SPEF, the
+       feed balance inside the ECO, clock wires kept in its route)
+     - final database, views, power report; sign-off open on slack, clocks
+       and electrical
+     - -33.4 ps (sign-off SS; flow before routing -29.0 ps); outputs -1.5 ps
+     - -67.2 ps (6 endpoints)
+     - -20.4 ps (sign-off FF, 27 endpoints; -22.5 ps SS)
+     - 
+     - 0 (router, 17 iterations); drc passes
+     - 702,937 um; 2,622 cells added; port skew 63.5 ps; 77 slew pins at SS
    * - upp_part_mutants_2 (benches for mutant survivors)
      - benches and mutants at both levels
      - 
@@ -400,3 +410,20 @@ the cause, the fix and the report lines.
      - 
      - 
      - 518,849 drivers annotated
+   * - flat_timing_6 (the sixth ECO attempt's top)
+     - flat timing, four corner and mode runs
+     - -40.6 ps (SS func, scan inputs inside partitions); -18.5 ps at the top
+     - -0.2 ns
+     - -44.9 ps (FF, inside the first pair, 1,189 endpoints); -27.3 ps at the
+       top
+     - 
+     - 
+     - every loaded driver annotated
+   * - flat_timing_7 (the seventh ECO attempt's top)
+     - flat timing, four corner and mode runs
+     - -61.6 ps (SS func, scan inputs inside partitions); -32.1 ps at the top
+     - -0.7 ns
+     - -22.5 ps (FF, at the top); -6.9 ps inside, 3 endpoints
+     - 
+     - 
+     - 518,646 drivers annotated
