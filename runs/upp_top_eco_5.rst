@@ -190,7 +190,16 @@ found. Setup read -10.8 ps where the estimates read -29.0 ps (the
 buffers. In its setup repair the worst went back to -29.0 ps after the first
 resize, since the resizer estimates the nets that it touches from placement
 again, so the figures of the second pass's own changes are the estimate's.
-The ECO run with this option was routed after the records above were
-written; its figures are below when it finished within the session, and the
-final stage takes the seventh attempt's database until it is signed off in
-full.
+Its router did not finish. It read 10,441, 1,524, 1,390, 97, 45 and 45
+violations, and in the next iteration its memory rose from 37.3 GB at 40% to
+44.7 GB at 50%, and the machine stopped it (out of memory, 47.9 GB resident)
+about 90 minutes into routing. The seventh attempt's router, on the same
+placement but for the 38 cells of the second pass, peaked at 32.3 GB. Why
+this route grew so large was not read. So the option stays off, and the final
+stage takes the seventh attempt's database.
+
+What was not run
+----------------
+
+The ECO with ``TOP_ECO_GROUTE_REPAIR = 1`` has no final database, so none of
+its figures after routing exist. The partition was not run again.

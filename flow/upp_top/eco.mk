@@ -34,8 +34,10 @@ export TOP_ECO_SETUP_REPAIR_MARGIN_PS = 15
 # the 320 ps limit, many of them on the hold buffers' nets, which the repair had
 # timed on placement estimates.
 export TOP_ECO_SLEW_MARGIN = 20
-# 1: design and hold repair again with the changed nets on their global routes
-# (eco.tcl); 0 on the seventh attempt (runs/upp_top_eco_5.rst)
+# 1: design, setup and hold repair again with the changed nets on their global
+# routes (eco.tcl). Off: its one run, on the seventh attempt, read hold -27.5 ps
+# on the global routes where the estimates read +6.0 ps, and its router then ran
+# out of memory (runs/upp_top_eco_5.rst).
 export TOP_ECO_GROUTE_REPAIR ?= 0
 
 # Free sites on each side of every added cell; pins that lose access (eco_route.tcl)
