@@ -118,13 +118,17 @@ met but for a few, and flat timing reads 3 hold misses inside the partitions
 at FF where the sixth attempt had 1,189 (runs/flat_timing_7.rst). The scan
 outputs are all but met. What is left:
 
-* Setup into the far pin register copy got worse. ``cp_data[0]`` now passes a
-  hold buffer (``hold9833``, BUFx2) ahead of its RVT input buffer, which
-  drives 22 fF at 84 ps of slew into two repeaters before the four copies. The
-  copies' clocks stand 100 ps and more apart (the far copy at 750 ps, re-fed
-  by ``eco_clock_leaf_2``, against the reference register at 881 ps), so hold
-  into the late copies and setup into the early one pull the shared input
-  net both ways.
+* Setup into the far pin register copy got worse. ``cp_data[0]`` passes a
+  hold buffer from the route stage (``hold9833``, BUFx2, 30 ps at SS, on the
+  sixth attempt too) ahead of its RVT input buffer, which drives 22 fF at
+  84 ps of slew into two repeaters before the four copies. The far copy is
+  clocked at 750.1 ps through the re-feed ``eco_clock_leaf_2``, 131 ps before
+  the reference register, where the ECO read 815.6 ps for it and the path met
+  by 19.9 ps before routing. Hold from ``cp_data[0]`` into the four copies
+  holds by 107 ps or more at FF on the final database (the probe below), so
+  the hold buffer costs setup for nothing. Why the ECO read this clock 65 ps
+  late was not read; the re-feed's taps are nets that it changed, timed on
+  their global routes.
 * Hold at the inputs: ``cp_valid`` into ``word_valid_q`` (-20.4 ps at FF,
   clocked 108 ps after the reference; the stage into ``clock_leaf_114036``,
   from a level-4 tree buffer whose net carries 33.8 fF, takes 59.9 ps) and ``bf_valid[6]`` into
@@ -139,7 +143,8 @@ A probe timed the failing paths the ECO's way (both corners in one session,
 the flow SDC's port budgets on its own reference register) on the final
 database's extraction: -19.5 ps for ``cp_valid`` at FF, -21.8 ps for
 ``bf_valid[6]`` at SS and -29.4 ps for ``cp_data[0]`` at SS, within 4 ps of
-sign-off. So the ECO's method of timing agrees with sign-off, and what it
+sign-off; hold from ``cp_data[0]`` into the four copies read +107.0 to
++159.2 ps at FF. So the ECO's method of timing agrees with sign-off, and what it
 misread is the parasitics of the nets that it changed, which the repairs time
 on placement estimates.
 
