@@ -532,7 +532,8 @@ spine's registers and clock gates. Each column's pair of partitions then gets
 its own feed of ``BUFx12`` repeaters from the clock port, up the channel and
 along the spine, so that its pins are reached about one insertion delay ahead
 of the spine registers. Delay stages at the spine's root and beside each pair's
-pins balance the hold slack into and out of the pins. Clock nets route on M5 to
+pins balance the hold slack into and out of the pins, on estimated wires at the
+tree step and again on the routed wires in the ECO. Clock nets route on M5 to
 M7 and are kept out of the repairs on the global routes. The top's own chains
 are cut by x into ten and stitched again after the tree from their latest
 clock group to their earliest ("Butterbur-UPP floorplan", section "Top",
@@ -565,11 +566,11 @@ runs on its final layout:
      - 1.56
      - runs/power_2.rst (``make power-report-part``, run 3 with its ECO)
    * - top
-     - 267.3 mW
-     - 403.1 mW
-     - 1.51
-     - runs/upp_top_eco_2.rst (``make power-report-top``, the ECO's final
-       database; v6: 266.3 and 402.0 mW, runs/power_2.rst)
+     - 271.2 mW
+     - 407.5 mW
+     - 1.50
+     - runs/upp_top_eco_5.rst (``make power-report-top``, the seventh ECO
+       attempt's final database; v6: 266.3 and 402.0 mW, runs/power_2.rst)
 
 The top is fed from M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.
