@@ -49,7 +49,15 @@ TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.t
 # TOP_ECO = 0. The ECO's router reached 0 violations on v6 once it started from the
 # guides (runs/upp_top_eco_2.rst).
 TOP_ECO ?= 1
-TOP_FINAL_BASE = $(if $(filter 1,$(TOP_ECO)),eco,route)
+# The touch-up ECO repairs what the ECO left, on the ECO's routed database and its
+# own extraction (flow/upp_top/eco_touchup.tcl, settings in touchup.mk).
+include $(TOP_DIR)/touchup.mk
+TOP_TOUCHUP_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, touchup.mk eco_touchup.tcl eco_extract.tcl \
+    net_names.tcl eco_global_route.tcl) \
+  $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl \
+    flow/common/slack_report.tcl \
+    flow/common/spef_nets.py)
+TOP_FINAL_BASE = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_TOUCHUP)),touchup,eco),route)
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha $(addprefix $(TOP_HOOKS)/, pre_final_report.tcl post_final_report.tcl \
     net_names.tcl) \
   $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) $(wildcard $(PART_VIEWS)/upp_part.gds)
@@ -74,6 +82,8 @@ $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha top-hash
 	$(call top_hash,$(TOP_ROUTE_INPUTS))
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha top-hash
 	$(call top_hash,$(TOP_ECO_INPUTS))
+$(TOP_STAMPS)/touchup.sha: $(TOP_STAMPS)/eco.sha top-hash
+	$(call top_hash,$(TOP_TOUCHUP_INPUTS))
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha top-hash
 	$(call top_hash,$(TOP_FINAL_INPUTS))
 
@@ -81,10 +91,11 @@ TOP_CTS_ODB = $(TOP_OUT)/cts.odb
 TOP_GRT_ODB = $(TOP_OUT)/grt.odb
 TOP_ROUTED_ODB = $(TOP_OUT)/routed.odb
 TOP_ECO_ODB = $(TOP_OUT)/eco.odb
+TOP_TOUCHUP_ODB = $(TOP_OUT)/touchup.odb
 TOP_FINAL_ODB = $(TOP_OUT)/final.odb
 TOP_FINAL_GDS = $(TOP_OUT)/final.gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touchup top-final
 
 $(TOP_SYNTH_V): $(TOP_STAMPS)/synth.sha
 	$(TOP_ORFS) clean_synth
@@ -131,6 +142,21 @@ $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco PART_VIEWS=$(TOP_ECO_PART_VIEWS)
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_ODB)
 
+# Touch-up ECO on the ECO's routed database, timed on its extraction: hold buffers
+# off the failing setup paths, then slew, setup and hold repair; only the nets that
+# it changes are routed again.
+# Each round starts from the one before and its extraction (TOP_TOUCHUP_ROUNDS).
+$(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
+	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_5_touchup_in.odb
+	for round in $$(seq 1 $(TOP_TOUCHUP_ROUNDS)); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_touchup_extract_$$round \
+	    ECO_EXTRACT_ODB=5_5_touchup_in.odb ECO_EXTRACT_SPEF=5_5_touchup.spef && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_touchup.tcl) RUN_LOG_NAME_STEM=5_5_touchup_$$round \
+	    PART_VIEWS=$(TOP_ECO_PART_VIEWS) TOP_TOUCHUP_ROUND=$$round && \
+	  cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_5_touchup_in.odb || exit 1; \
+	done
+	cp $(TOP_RESULTS)/5_5_touchup.odb $@
+
 define top_final_copies
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
@@ -138,7 +164,7 @@ define top_final_copies
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final.spef
 endef
 ifeq ($(TOP_ECO),1)
-TOP_FINAL_START = $(TOP_ECO_ODB)
+TOP_FINAL_START = $(if $(filter 1,$(TOP_TOUCHUP)),$(TOP_TOUCHUP_ODB),$(TOP_ECO_ODB))
 $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_FINAL_START)
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_FINAL_START) $(TOP_RESULTS)/6_1_fill.odb
@@ -213,6 +239,7 @@ top-cts: $(TOP_CTS_ODB)
 top-grt: $(TOP_GRT_ODB)
 top-route: $(TOP_ROUTED_ODB)
 top-eco: $(TOP_ECO_ODB)
+top-touchup: $(TOP_TOUCHUP_ODB)
 top-final: $(TOP_FINAL_GDS)
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open supplies on the

@@ -1,0 +1,73 @@
+# Nets of an ECO on a routed database (uses clock_gates.tcl)
+
+# Every signal net's pins, as a dict of net name to a sorted list of {cell pin}
+proc eco_net_pins {block} {
+  set lists {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set lists [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $lists
+}
+
+# The clock nets, from the clock port through buffers and clock gates, and the
+# scan enable net, as OpenSTA nets
+proc eco_clock_and_scan_nets {block clock_port scan_enable} {
+  set nets [get_nets -quiet $scan_enable]
+  set queue [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets [sta::find_net [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![is_buffer_inst $inst] && ![is_gate_inst $inst]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+# Drops the wires of every signal net whose pins differ from pins_before, or that
+# has a pin on a cell in resized, so that the router builds them again. A net in
+# kept whose pins differ from kept_pins stops the stage. Returns the count.
+proc eco_drop_changed_wires {block pins_before resized kept kept_pins} {
+  set resized_cells {}
+  foreach name $resized { dict set resized_cells $name 1 }
+  set rebuilt 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set name [$net getName]
+    set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    if {[dict exists $kept $name] && [dict exists $kept_pins $name] && [dict get $kept_pins $name] ne $now} {
+      error "$name changed in the repairs."
+    }
+    set touched 0
+    foreach pin $now {
+      if {[dict exists $resized_cells [lindex $pin 0]]} { set touched 1 }
+    }
+    if {!$touched && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $now} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rebuilt
+  }
+  return $rebuilt
+}
+
+# Locks every placed cell, so that only cells added or resized later move in
+# legalisation. Returns the locked cells, to be set PLACED again after it.
+proc eco_lock_placed {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}

@@ -1,0 +1,213 @@
+# upp_top touch-up ECO on the ECO's routed database, timed on that database's own
+# extraction (flow/upp_top/eco_extract.tcl)
+#
+# The ECO times every net that its repairs change on placement estimates, and the
+# route then gives those nets other delays: on the seventh attempt the ECO read
+# hold +6.0 ps where sign-off read -20.4 ps at FF, and slew at SS on the input
+# buffers' nets under the limit where sign-off found 77 pins over. The ECO's own
+# timing on the final database's extraction read within 4 ps of sign-off on the
+# failing paths (runs/upp_top_eco_5.rst). This stage repairs what is left on
+# that extraction, so that only the few nets that it changes are estimated, and
+# routes them with every other wire kept.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_touchup_in.odb 5_route.sdc
+source $::env(TOP_ROOT)/flow/upp_top/net_names.tcl
+utl::info FLW 9620 "[rename_nets_apart] nets renamed apart from instances of the same name."
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_touchup.spef
+}
+source $::env(TOP_ROOT)/flow/common/port_budgets.tcl
+read_port_budgets $::env(TOP_TIMING_SDC)
+source $::env(TOP_ROOT)/flow/common/slack_report.tcl
+source $::env(TOP_ROOT)/flow/common/clock_gates.tcl
+# Slack, port skew and electrical misses, and the worst endpoints into reports
+# named with the round and the suffix
+proc touchup_report {suffix} {
+  report_corner_slack
+  report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+  report_check_types -max_slew -max_capacitance -violators
+  set prefix $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > ${prefix}_setup$suffix.rpt
+  report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end > ${prefix}_hold$suffix.rpt
+}
+touchup_report _before
+
+set block [ord::get_db_block]
+source $::env(TOP_ROOT)/flow/common/eco_nets.tcl
+set pins_before [eco_net_pins $block]
+
+# The clock nets and scan_en keep their cells and wires.
+set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
+set kept {}
+foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
+utl::info FLW 9670 "[dict size $kept] clock and scan enable nets keep their wires."
+# and every cell on them keeps its master, so that those nets keep their pins
+set kept_cells {}
+foreach net $kept_nets {
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] { dict set kept_cells [[$iterm getInst] getName] 1 }
+}
+set kept_cells [get_cells [dict keys $kept_cells]]
+
+# Hold buffers on the paths that miss setup at SS come out where the paths through
+# them hold by more than the unpad margin at both corners, a margin that covers the
+# buffer's own delay; hold repair below puts back what hold then needs, where setup
+# allows. On the seventh attempt the route stage's hold buffer on cp_data[0] (30 ps
+# at SS) stood on the worst setup path, while hold through it held by 107 ps at FF
+# and 145 ps at SS (runs/upp_top_eco_5.rst).
+# Each search frees the paths of the one before, so the pins are read first.
+set setup_pins {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+                    -endpoint_path_count 1 -corner slow] {
+  foreach pin [[$path_end path] pins] { lappend setup_pins [get_full_name $pin] }
+}
+set unpadded {}
+set seen {}
+foreach pin_name [lsort -unique $setup_pins] {
+  set slash [string last / $pin_name]
+  if {$slash < 0} { continue }
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || ![string match hold* [$inst getName]] || ![is_buffer_inst $inst]} { continue }
+  if {[dict exists $seen [$inst getName]]} { continue }
+  dict set seen [$inst getName] 1
+  set output [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]
+  set spare 1
+  foreach corner {slow fast} {
+    set hold_end [lindex [find_timing_paths -through $output -path_delay min -corner $corner] 0]
+    if {$hold_end eq ""} { continue }
+    set slack_ps [expr {[$hold_end slack] * 1e12}]
+    if {$slack_ps < $::env(TOP_TOUCHUP_UNPAD_MARGIN_PS)} { set spare 0 }
+    utl::info FLW 9671 [format "%s at %s: hold through it %.1f ps." [$inst getName] $corner $slack_ps]
+  }
+  if {$spare} { lappend unpadded [$inst getName] }
+}
+utl::info FLW 9672 "[llength $unpadded] hold buffers on setup paths come out: $unpadded"
+
+# Everything placed stays where it is: only the cells added or resized here move.
+remove_fillers
+set locked [eco_lock_placed $block]
+source $::env(TOP_ROOT)/flow/upp_top/eco_global_route.tcl
+eco_start_global_route
+
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+set_dont_touch $kept_nets
+set_dont_touch $kept_cells
+set_dont_use $::env(DONT_USE_CELLS)
+# The loads of each such buffer go onto its input net, in the database, whose
+# callbacks mark the changed nets for estimation. remove_buffers stopped here on
+# the parasitics read from the extraction (EST-0104).
+proc touchup_unbuffer {inst} {
+  set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set output [$inst getFirstOutput]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  if {[llength [$out_net getBTerms]]} { return 0 }
+  set loads [lmap iterm [$out_net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return 1
+}
+set gone {}
+foreach name $unpadded { dict set gone $name 1 }
+set locked [lmap inst $locked { expr {[dict exists $gone [$inst getName]] ? [continue] : $inst} }]
+set removed 0
+set merged {}
+foreach name $unpadded {
+  set inst [$block findInst $name]
+  set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set net_name [[$input getNet] getName]
+  if {[touchup_unbuffer $inst]} {
+    incr removed
+    dict set merged $net_name 1
+  }
+}
+utl::info FLW 9676 "$removed hold buffers removed."
+
+# The repairs estimate the nets that they change from placement; without the
+# estimate they read those nets on wire load models, which this platform lacks
+# (EST-0027). The estimate comes after the edits above: the repairs stopped on
+# edits made after it (EST-0104). The nets that took a removed buffer's loads are
+# timed on the estimate, every other net on the extraction, in one SPEF a corner
+# (flow/common/spef_nets.py).
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set spef $::env(RESULTS_DIR)/5_5_touchup
+estimate_parasitics -placement -spef_file ${spef}_estimate.spef
+set names [open ${spef}_merged_nets.txt w]
+foreach name [dict keys $merged] { puts $names $name }
+close $names
+foreach corner {slow fast} {
+  exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py ${spef}.spef ${spef}_merged_nets.txt \
+    ${spef}_estimate_$corner.spef ${spef}_$corner.spef
+  read_spef -corner $corner ${spef}_$corner.spef
+}
+report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_setup_paths_before.rpt
+# Design repair aims under the limits by a margin, since the nets that it buffers
+# are timed on estimates.
+repair_design -slew_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -cap_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(TOP_TOUCHUP_SETUP_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(TOP_TOUCHUP_HOLD_MARGIN_PS) -setup_margin 0 -verbose
+unset_dont_touch $kept_nets
+unset_dont_touch $kept_cells
+
+set added [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
+}]
+# A cell swapped to another threshold voltage keeps its place and its wires: the
+# kit's flavours of a cell differ only in the threshold layers of their LEF
+# obstructions. Every other resized cell is legalised with the added cells, and its
+# nets are routed again.
+set resized {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
+  if {[regsub {_(L|R|SL)$} [dict get $before $name] {}] eq [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
+    incr swapped
+    continue
+  }
+  lappend resized $name
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 9673 "[llength $added] cells added, [llength $resized] resized, $swapped swapped in threshold voltage, $removed removed by the touch-up."
+set moving [concat $added $resized]
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+touchup_report ""
+report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_setup_paths.rpt
+report_checks -path_delay min -group_path_count 8 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_hold_paths.rpt
+if {[info exists ::env(TOP_TOUCHUP_REPAIR_ONLY)]} {
+  utl::info FLW 9674 "Stopped before routing (TOP_TOUCHUP_REPAIR_ONLY)."
+  write_db $::env(RESULTS_DIR)/5_5_touchup_repaired.odb
+  exit
+}
+
+# Wires of the nets whose pins changed, or whose cells were resized, are rebuilt;
+# every other wire stays.
+set rebuilt [eco_drop_changed_wires $block $pins_before $resized $kept $pins_before]
+utl::info FLW 9675 "$rebuilt nets to route again."
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_congestion.rpt
+
+source $::env(TOP_ROOT)/flow/common/eco_route.tcl
+route_eco $added $kept $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_drc.rpt $::env(TOP_ECO_CLEAR_UM) $::env(TOP_ECO_CLEAR_PINS) 0
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/5_5_touchup.odb
