@@ -24,18 +24,10 @@ source $::env(TOP_ROOT)/flow/upp_top/eco_feeds.tcl
 set feed_moves [feed_plan $::env(TOP_FEED_STAGE_SS_PS) $::env(TOP_FEED_STAGE_FF_PS) $::env(TOP_FEED_MAX_STAGES)]
 
 # Pins of every signal net, to find the nets that the ECO changes
+# (flow/common/eco_nets.tcl)
 set block [ord::get_db_block]
-proc net_pin_lists {block} {
-  set lists {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    dict set lists [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  return $lists
-}
-set net_pins [net_pin_lists $block]
+source $::env(TOP_ROOT)/flow/common/eco_nets.tcl
+set net_pins [eco_net_pins $block]
 
 # The nets listed in names_file on their global routes, every other net as
 # extracted, in one SPEF a corner: out_prefix_slow.spef and out_prefix_fast.spef.
@@ -65,13 +57,7 @@ source $::env(TOP_ROOT)/flow/upp_top/eco_global_route.tcl
 
 # Everything placed stays where it is: only the cells added here move.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock_placed $block]
 eco_start_global_route
 set dbu [$block getDbUnitsPerMicron]
 
@@ -101,7 +87,7 @@ detailed_placement
 # the extraction. Placement estimates read the builder's long level-4 nets 40 to
 # 90 ps faster than extracted.
 global_route -end_incremental -allow_congestion
-set clock_pins [net_pin_lists $block]
+set clock_pins [eco_net_pins $block]
 set changed [open $::env(RESULTS_DIR)/5_4_eco_clock_nets.txt w]
 dict for {name pins} $clock_pins {
   if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} { puts $changed $name }
@@ -124,20 +110,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 
 # Nets that keep their wires
 # The repairs must not buffer the clock nets or scan_en.
-set kept_nets [get_nets -quiet scan_en]
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  lappend kept_nets [sta::find_net [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    if {![is_buffer_inst $inst] && ![is_gate_inst $inst]} { continue }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-}
+set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
 set_dont_touch $kept_nets
 set kept {}
 foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
@@ -208,7 +181,7 @@ if {$::env(TOP_ECO_GROUTE_REPAIR)} {
   foreach name $resized { dict set resized_now $name 1 }
   set changed_count 0
   set changed_file [open $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt w]
-  dict for {name pins} [net_pin_lists $block] {
+  dict for {name pins} [eco_net_pins $block] {
     set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
     foreach pin $pins {
       if {[dict exists $resized_now [lindex $pin 0]]} { set touched 1 }
@@ -229,13 +202,7 @@ if {$::env(TOP_ECO_GROUTE_REPAIR)} {
   eco_start_global_route
   report_corner_slack
   report_check_types -max_slew -max_capacitance -violators
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [eco_lock_placed $block]
   set before_second [dict create]
   foreach inst [$block getInsts] { dict set before_second [$inst getName] [[$inst getMaster] getName] }
   set_dont_touch $kept_nets
@@ -289,26 +256,7 @@ if {[info exists ::env(TOP_ECO_REPAIR_ONLY)]} {
 # With TOP_ECO_ROUTE_FRESH = 1, route_eco below drops every wire after the
 # incremental global route, and the router starts from the guides alone; with 2,
 # the clock and scan enable nets that the ECO left alone keep their wires.
-set resized_cells {}
-foreach name $resized { dict set resized_cells $name 1 }
-set rebuilt 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set name [$net getName]
-  set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-  if {[dict exists $kept $name] && [dict exists $clock_pins $name] && [dict get $clock_pins $name] ne $now} {
-    error "$name changed in the repairs."
-  }
-  set touched 0
-  foreach pin $now {
-    if {[dict exists $resized_cells [lindex $pin 0]]} { set touched 1 }
-  }
-  if {!$touched && [dict exists $net_pins $name] && [dict get $net_pins $name] eq $now} { continue }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rebuilt
-}
+set rebuilt [eco_drop_changed_wires $block $net_pins $resized $kept $clock_pins]
 utl::info FLW 9664 "$rebuilt nets to route again."
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt

@@ -42,7 +42,8 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl 
 TOP_ECO_PART_VIEWS ?= $(PART_VIEWS)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl eco_patch.tcl \
     eco_global_route.tcl eco_feeds.tcl eco_extract.tcl net_names.tcl) \
-  $(abspath flow/common/eco_route.tcl flow/common/netlist_edit.tcl flow/common/spef_nets.py flow/common/clock_gates.tcl \
+  $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/netlist_edit.tcl flow/common/spef_nets.py \
+    flow/common/clock_gates.tcl \
     flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
   $(TOP_ECO_PART_VIEWS)/upp_part_slow.lib $(TOP_ECO_PART_VIEWS)/upp_part_fast.lib
 # The final stage starts from the ECO's database, or from the routed database with
