@@ -390,7 +390,11 @@ again on the routed wires, by stacked stages behind the spine's first buffer
 and beside the pairs' pins. Its seventh attempt reached a final database with
 no routing violation, on which sign-off read port skew 63.5 ps at SS (112
 over), register clock slew within its limit and hold -20.4 ps at FF on 27
-endpoints (runs/upp_top_eco_5.rst). The final stage starts from it.
+endpoints (runs/upp_top_eco_5.rst). A touch-up ECO then repairs what is left
+on that database's own extraction, with every wire it does not change kept;
+its first round took setup from -33.4 to -7.5 ps and slew to within the
+limit, and left the clock alone (runs/upp_top_touchup_1.rst). The final stage
+starts from it.
 
 Bumps
 ~~~~~

@@ -378,6 +378,15 @@ the cause, the fix and the report lines.
      - 
      - 0 (router, 17 iterations); drc passes
      - 702,937 um; 2,622 cells added; port skew 63.5 ps; 77 slew pins at SS
+   * - upp_top_touchup_1, touch-up ECO round 1 on the seventh attempt's
+       routed database and its extraction
+     - final database, views, power report; sign-off open on slack and clocks
+     - -7.5 ps (sign-off SS; flow before routing -26.3 ps on estimates)
+     - -9.0 ps (2 endpoints)
+     - -29.3 ps (sign-off FF, 5 endpoints; -25.3 ps SS)
+     - 
+     - 0 (router, 5 passes, 67 minutes); drc passes
+     - 703,326 um; 134 cells added, 7 removed; port skew 63.7 ps; slew met
    * - upp_part_mutants_2 (benches for mutant survivors)
      - benches and mutants at both levels
      - 
@@ -427,3 +436,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - 518,646 drivers annotated
+   * - flat_timing_8 (the touch-up ECO's top)
+     - flat timing, four corner and mode runs
+     - -61.5 ps (SS func, scan inputs inside partitions); -6.1 ps at the top
+     - -0.6 ns
+     - -29.1 ps (FF, at the top, 5 endpoints); -9.2 ps inside, 3 endpoints
+     - 
+     - 
+     - 518,773 drivers annotated
