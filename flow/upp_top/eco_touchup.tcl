@@ -91,6 +91,20 @@ eco_start_global_route
 
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# Clock cells that the repairs leave alone: the port registers' clock leaves are
+# sized towards the mean arrival, and clock gates whose enable misses setup swap to
+# the low threshold voltage (flow/upp_top/port_skew.tcl). Resized buffers are
+# legalised below with the repairs' cells and their nets routed again; swapped
+# cells keep their place and wires.
+source $::env(TOP_ROOT)/flow/upp_top/port_skew.tcl
+if {$::env(TOP_TOUCHUP_PORT_SKEW)} {
+  balance_port_skew $::env(TOP_TOUCHUP_LATE_PS) $::env(TOP_TOUCHUP_EARLY_PS) $::env(TOP_TOUCHUP_LATE_LEAF) \
+    $::env(TOP_TOUCHUP_LATE_DRIVER) $::env(TOP_TOUCHUP_DRIVER_SLEW_PS) $::env(TOP_TOUCHUP_CLOCK_SLEW_PS) \
+    $::env(TOP_TOUCHUP_EARLY_LEVELS)
+  report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+}
+speed_failing_gates
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -137,23 +151,42 @@ utl::info FLW 9676 "$removed hold buffers removed."
 # timed on the estimate, every other net on the extraction, in one SPEF a corner
 # (flow/common/spef_nets.py).
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set spef $::env(RESULTS_DIR)/5_5_touchup
-estimate_parasitics -placement -spef_file ${spef}_estimate.spef
-set names [open ${spef}_merged_nets.txt w]
-foreach name [dict keys $merged] { puts $names $name }
-close $names
-foreach corner {slow fast} {
-  exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py ${spef}.spef ${spef}_merged_nets.txt \
-    ${spef}_estimate_$corner.spef ${spef}_$corner.spef
-  read_spef -corner $corner ${spef}_$corner.spef
+proc touchup_time {names} {
+  set spef $::env(RESULTS_DIR)/5_5_touchup
+  estimate_parasitics -placement -spef_file ${spef}_estimate.spef
+  set file [open ${spef}_merged_nets.txt w]
+  foreach name $names { puts $file $name }
+  close $file
+  foreach corner {slow fast} {
+    exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py ${spef}.spef ${spef}_merged_nets.txt \
+      ${spef}_estimate_$corner.spef ${spef}_$corner.spef
+    read_spef -corner $corner ${spef}_$corner.spef
+  }
 }
+touchup_time [dict keys $merged]
 report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_setup_paths_before.rpt
 # Design repair aims under the limits by a margin, since the nets that it buffers
 # are timed on estimates.
-repair_design -slew_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -cap_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(TOP_TOUCHUP_SETUP_MARGIN_PS) -verbose
-repair_timing -hold -hold_margin $::env(TOP_TOUCHUP_HOLD_MARGIN_PS) -setup_margin 0 -verbose
+# Each repair re-estimates every net that it touches, and a resized cell on a long
+# net then reads that net on placement estimates: on the first round's database the
+# setup repair read eg_ready[1]'s net 23 ps slower than extracted (it runs on M7)
+# once it tried a move there, and hold repair read the 19.5 fF net of bf_data[991]'s
+# input buffer slower than the route gave (runs/upp_top_touchup_1.rst). After each
+# pass, only the nets whose pins changed stay on estimates, every other net goes
+# back to the extraction, and the next pass repairs what that shows.
+for {set pass 1} {$pass <= $::env(TOP_TOUCHUP_PASSES)} {incr pass} {
+  repair_design -slew_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -cap_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(TOP_TOUCHUP_SETUP_MARGIN_PS) -verbose
+  repair_timing -hold -hold_margin $::env(TOP_TOUCHUP_HOLD_MARGIN_PS) -setup_margin 0 -verbose
+  set changed [dict keys $merged]
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend changed $name }
+  }
+  touchup_time [lsort -unique $changed]
+  utl::info FLW 9677 "Pass $pass: [llength [lsort -unique $changed]] nets on estimates, every other net on the extraction."
+  report_corner_slack
+}
 unset_dont_touch $kept_nets
 unset_dont_touch $kept_cells
 

@@ -54,7 +54,7 @@ TOP_ECO ?= 1
 # own extraction (flow/upp_top/eco_touchup.tcl, settings in touchup.mk).
 include $(TOP_DIR)/touchup.mk
 TOP_TOUCHUP_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, touchup.mk eco_touchup.tcl eco_extract.tcl \
-    net_names.tcl eco_global_route.tcl) \
+    net_names.tcl eco_global_route.tcl port_skew.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl \
     flow/common/slack_report.tcl \
     flow/common/spef_nets.py)

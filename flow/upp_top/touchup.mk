@@ -24,5 +24,35 @@ export TOP_TOUCHUP_SETUP_MARGIN_PS = 8
 export TOP_TOUCHUP_HOLD_MARGIN_PS = 3
 # Design repair aims this many percent under the slew and capacitance limits.
 export TOP_TOUCHUP_SLEW_MARGIN = 10
+# Repair passes: after each, the nets whose pins changed stay on estimates and
+# every other net goes back to the extraction, since a repair re-estimates each net
+# that it touches and the long nets then read slower or faster than routed.
+export TOP_TOUCHUP_PASSES = 2
+
+# Port skew (flow/upp_top/port_skew.tcl), 1 to size the clock leaves of port
+# registers towards the mean arrival before the repairs. On the first round's
+# database a probe of these settings read 47.3 and -30.7 ps at SS for the latest
+# and earliest port registers, from 63.7 and -51.7 ps, and 39.1 ps at FF.
+export TOP_TOUCHUP_PORT_SKEW = 1
+# A port register later than the mean by this much at SS has its leaf buffer
+# replaced by TOP_TOUCHUP_LATE_LEAF, which loads the level-4 net less (on that
+# probe BUFx6f read 53.4 ps alone, BUFx4f 55.7, BUFx8 64.0 and BUFx10 60.5), unless
+# its registers' clock slew at SS would then pass TOP_TOUCHUP_CLOCK_SLEW_PS.
+export TOP_TOUCHUP_LATE_PS = 40
+export TOP_TOUCHUP_LATE_LEAF = BUFx6f_ASAP7_75t_L
+export TOP_TOUCHUP_CLOCK_SLEW_PS = 50
+# The buffer above such a leaf goes to TOP_TOUCHUP_LATE_DRIVER where the slew at
+# the leaf's input passes TOP_TOUCHUP_DRIVER_SLEW_PS at SS (98 to 118 ps there on
+# the far ends of the level-4 nets). With 60 ps it also took a repeater whose leaf
+# read 76 ps, and that leaf's registers came 1.4 ps later.
+export TOP_TOUCHUP_LATE_DRIVER = BUFx16f_ASAP7_75t_L
+export TOP_TOUCHUP_DRIVER_SLEW_PS = 80
+# A port register earlier than the mean by this much at SS has its leaf, and up to
+# TOP_TOUCHUP_EARLY_LEVELS buffers above it whose leaves are all early, swapped to
+# the regular threshold voltage in place (leaves alone read -44.8 ps on that probe;
+# with the gated trees' whole chains, -30.7 ps, and 7 hold endpoints under 3 ps at
+# FF against 5).
+export TOP_TOUCHUP_EARLY_PS = 40
+export TOP_TOUCHUP_EARLY_LEVELS = 9
 # TOP_TOUCHUP_REPAIR_ONLY, when set, stops the touch-up before routing and writes
 # 5_5_touchup_repaired.odb, to judge the repairs.

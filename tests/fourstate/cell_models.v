@@ -1,6 +1,7 @@
 // Behavioural models of the kit cells that the RTL instantiates (the clock gate in
-// the sizes that the tree step may choose, and the SRAM), for Icarus, which cannot
-// read the kit's specify blocks. Unknown inputs give unknown outputs.
+// the sizes that the tree step may choose, in the low threshold voltage that the
+// top's touch-up ECO may swap in, and the SRAM), for Icarus, which cannot read the
+// kit's specify blocks. Unknown inputs give unknown outputs.
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
@@ -38,6 +39,18 @@ module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 endmodule
 
 module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable_latch;
