@@ -392,9 +392,14 @@ no routing violation, on which sign-off read port skew 63.5 ps at SS (112
 over), register clock slew within its limit and hold -20.4 ps at FF on 27
 endpoints (runs/upp_top_eco_5.rst). A touch-up ECO then repairs what is left
 on that database's own extraction, with every wire it does not change kept;
-its first round took setup from -33.4 to -7.5 ps and slew to within the
-limit, and left the clock alone (runs/upp_top_touchup_1.rst). The final stage
-starts from it.
+in its first form it took setup from -33.4 to -7.5 ps and slew to within the
+limit, and left the clock alone (runs/upp_top_touchup_1.rst). In its second
+form it also sizes the leaves of late port registers down and the buffers
+above them up, swaps the leaves and gated trees of early port registers to
+RVT and clock gates on failing enables to LVT, and repairs in two passes, each
+timed back on the extraction: setup -0.26 ps, port skew 64.3 ps at SS on 16
+port registers under two level-4 nets that the route moved to M4
+(runs/upp_top_touchup_2.rst). The final stage starts from it.
 
 Bumps
 ~~~~~

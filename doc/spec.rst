@@ -566,12 +566,14 @@ runs on its final layout:
      - 1.56
      - runs/power_2.rst (``make power-report-part``, run 3 with its ECO)
    * - top
-     - 271.1 mW
-     - 407.4 mW
+     - 271.0 mW
+     - 407.3 mW
      - 1.50
-     - runs/upp_top_touchup_1.rst (``make power-report-top``, the touch-up
-       ECO's final database; seventh attempt before it: 271.2 and 407.5 mW,
-       runs/upp_top_eco_5.rst; v6: 266.3 and 402.0 mW, runs/power_2.rst)
+     - runs/upp_top_touchup_2.rst (``make power-report-top``, the touch-up
+       ECO's final database in its second form; first form: 271.1 and
+       407.4 mW, runs/upp_top_touchup_1.rst; seventh attempt before it: 271.2
+       and 407.5 mW, runs/upp_top_eco_5.rst; v6: 266.3 and 402.0 mW,
+       runs/power_2.rst)
 
 The top is fed from M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.

@@ -387,6 +387,17 @@ the cause, the fix and the report lines.
      - 
      - 0 (router, 5 passes, 67 minutes); drc passes
      - 703,326 um; 134 cells added, 7 removed; port skew 63.7 ps; slew met
+   * - upp_top_touchup_2, touch-up ECO in its second form (port skew
+       sizing, clock gates to LVT, two repair passes) on the seventh
+       attempt's routed database
+     - final database, views, power report; sign-off open on slack and clocks
+     - -0.26 ps (sign-off SS, 1 endpoint; flow before routing +1.3 ps)
+     - -0.26 ps
+     - -26.7 ps (sign-off FF, 16 endpoints; -23.3 ps SS)
+     - 
+     - 0 (router, 5 passes, 86 minutes); drc passes
+     - 703,342 um; 150 cells added, 7 removed; port skew 64.3 ps (16 over;
+       47.3 ps before routing); slew met
    * - upp_part_mutants_2 (benches for mutant survivors)
      - benches and mutants at both levels
      - 
@@ -444,3 +455,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - 518,773 drivers annotated
+   * - flat_timing_9 (the touch-up ECO's second form)
+     - flat timing, four corner and mode runs
+     - -61.0 ps (SS func, scan inputs inside partitions); met at the top
+     - -0.6 ns
+     - -28.2 ps (FF, at the top, 17 endpoints); -10.4 ps inside, 2 endpoints
+     - 
+     - 
+     - 518,789 drivers annotated

@@ -4,8 +4,9 @@
 #
 # Sign-off holds each port register's clock arrival within 50 ps of the mean of all
 # registers at each corner. On the touch-up's first round, the late port registers
-# (up to 63.7 ps at SS) hung on leaf buffers at the far end of the register tree's
-# level-4 nets, whose slew at those leaves' inputs read 98 to 118 ps at SS, and the
+# (up to 63.7 ps at SS) hung on leaf buffers at the far ends of the register tree's
+# level-4 nets, where the slew at 18 of those 27 leaves' inputs read 90 to 118 ps at
+# SS, and the
 # early ones (down to -51.7 ps) on the two gated trees of one skid stage's output
 # registers (runs/upp_top_touchup_2.rst).
 

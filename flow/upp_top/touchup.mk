@@ -42,9 +42,9 @@ export TOP_TOUCHUP_LATE_PS = 40
 export TOP_TOUCHUP_LATE_LEAF = BUFx6f_ASAP7_75t_L
 export TOP_TOUCHUP_CLOCK_SLEW_PS = 50
 # The buffer above such a leaf goes to TOP_TOUCHUP_LATE_DRIVER where the slew at
-# the leaf's input passes TOP_TOUCHUP_DRIVER_SLEW_PS at SS (98 to 118 ps there on
-# the far ends of the level-4 nets). With 60 ps it also took a repeater whose leaf
-# read 76 ps, and that leaf's registers came 1.4 ps later.
+# the leaf's input passes TOP_TOUCHUP_DRIVER_SLEW_PS at SS (90 to 118 ps at 18 of
+# the 27 late leaves, at the far ends of the level-4 nets). With 60 ps it also took
+# a repeater whose leaf read 76 ps, and that leaf's registers came 1.4 ps later.
 export TOP_TOUCHUP_LATE_DRIVER = BUFx16f_ASAP7_75t_L
 export TOP_TOUCHUP_DRIVER_SLEW_PS = 80
 # A port register earlier than the mean by this much at SS has its leaf, and up to
