@@ -234,8 +234,12 @@ then found 35 endpoints and stopped on its first move with RSZ-3009
 specified"). The load that it would have buffered is
 ``u_cp_steer.word_valid_q``'s D pin, and the stage sets every cell on a clock
 net, every register among them, as not to be touched, so that no repair moves a
-clock net's pin; that is the likely cause, not yet confirmed. A second round
-needs it settled first.
+clock net's pin. The same probe with only the clock buffers and clock gates
+kept so ran through: hold repair added 30 buffers, the first pass read hold
+-4.1 ps back on the extraction, and the second ended at hold +3.1 ps and setup
++8.1 ps (36 nets without a wire after the first pass, ``input1057``'s net not
+among them). That change is not in the stage yet: a register that a repair
+resizes would then have its clock net routed again.
 
 Open
 ----
@@ -246,4 +250,4 @@ Open
 * Port skew on the 16 registers under the two rerouted level-4 nets: keep the
   clock nets that the stage changes on M5 to M7.
 * Setup -0.26 ps at SS on ``eg_ready[2]``: a second round would start from it
-  on this database's extraction.
+  on this database's extraction, with registers left to the repairs.
