@@ -34,9 +34,11 @@ proc port_registers {{held_inputs {scan_en}}} {
 }
 
 # Clock arrival of the registers on port paths against the mean of all registers,
-# at each corner, as sign-off's port skew reads it
+# at each corner, as sign-off's port skew reads it. Returns the count of port
+# registers over the limit, summed over the corners.
 proc report_port_skew {limit_ps {held_inputs {scan_en}}} {
   lassign [port_registers $held_inputs] port_registers pins means
+  set total 0
   dict for {corner mean} $means {
     set worst 0.0
     set worst_name ""
@@ -51,5 +53,7 @@ proc report_port_skew {limit_ps {held_inputs {scan_en}}} {
     }
     utl::info FLW 9540 [format "Port skew at %s: worst %.1f ps (%s), %d of %d port registers over %g ps." \
       $corner $worst $worst_name $over [dict size $port_registers] $limit_ps]
+    incr total $over
   }
+  return $total
 }

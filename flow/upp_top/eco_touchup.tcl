@@ -42,11 +42,19 @@ set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
 set kept {}
 foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
 utl::info FLW 9670 "[dict size $kept] clock and scan enable nets keep their wires."
-# and every cell on them keeps its master, so that those nets keep their pins
+# and every buffer and clock gate on them keeps its master, so that those nets
+# keep their pins. The registers on them are not kept: a register set not to be
+# touched stopped hold repair from buffering its data input (RSZ-3009 on the
+# second form's database, runs/upp_top_touchup_2.rst). The scan flops are in
+# DONT_USE_CELLS, so the repairs resize none of them.
 set kept_cells {}
 foreach net $kept_nets {
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] { dict set kept_cells [[$iterm getInst] getName] 1 }
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer_inst $inst] || [is_gate_inst $inst]} { dict set kept_cells [$inst getName] 1 }
+  }
 }
+utl::info FLW 9678 "[dict size $kept_cells] clock and scan enable buffers and clock gates keep their masters."
 set kept_cells [get_cells [dict keys $kept_cells]]
 
 # Hold buffers on the paths that miss setup at SS come out where the paths through
@@ -91,20 +99,91 @@ eco_start_global_route
 
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+# Cells resized since `before`, but for swaps to another threshold voltage: the
+# kit's flavours of a cell differ only in the threshold layers of their LEF
+# obstructions, so a swapped cell keeps its place and its wires. A resized cell is
+# legalised again and its nets are routed again.
+proc touchup_resized {block before} {
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq $master} { continue }
+    if {[regsub {_(L|R|SL)$} [dict get $before $name] {}] eq [regsub {_(L|R|SL)$} $master {}]} { continue }
+    lappend resized $name
+  }
+  return $resized
+}
 
 # Clock cells that the repairs leave alone: the port registers' clock leaves are
 # sized towards the mean arrival, and clock gates whose enable misses setup swap to
 # the low threshold voltage (flow/upp_top/port_skew.tcl). Resized buffers are
-# legalised below with the repairs' cells and their nets routed again; swapped
-# cells keep their place and wires.
+# legalised and their nets routed on their own below; swapped cells keep their
+# place and wires.
 source $::env(TOP_ROOT)/flow/upp_top/port_skew.tcl
-if {$::env(TOP_TOUCHUP_PORT_SKEW)} {
+if {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) == 1} {
   balance_port_skew $::env(TOP_TOUCHUP_LATE_PS) $::env(TOP_TOUCHUP_EARLY_PS) $::env(TOP_TOUCHUP_LATE_LEAF) \
     $::env(TOP_TOUCHUP_LATE_DRIVER) $::env(TOP_TOUCHUP_DRIVER_SLEW_PS) $::env(TOP_TOUCHUP_CLOCK_SLEW_PS) \
     $::env(TOP_TOUCHUP_EARLY_LEVELS)
   report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
 }
 speed_failing_gates
+
+# Guides of the tree's inner nets (every load a buffer or a clock gate) along
+# layers under the clock's lowest layer, in um: a guide's length less its width,
+# so that the one-cell guides at the pins count nothing. The router gives the
+# leaves' nets, which reach the registers, the signal layers.
+proc touchup_low_guides_um {block names} {
+  set low [[[ord::get_db_tech] findLayer $::env(TOP_MIN_CLOCK_ROUTING_LAYER)] getRoutingLevel]
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer_inst [$iterm getInst]] && ![is_gate_inst [$iterm getInst]]} { set inner 0 }
+    }
+    if {!$inner} { continue }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] >= $low} { continue }
+      set box [$guide getBox]
+      incr total [expr {abs([$box dx] - [$box dy])}]
+    }
+  }
+  return [format %.1f [expr {double($total) / $dbu}]]
+}
+# The clock nets on resized clock buffers are routed first, in an incremental
+# route of their own. In the second form, routed together with the repairs' nets,
+# the two level-4 nets whose drivers were resized came out with 63 and 88 um of
+# M4 (one had run on M6 alone, the other had 81 um of M4 already), and the
+# leaves at their far ends saw 155 to 163 ps of slew at SS
+# (runs/upp_top_touchup_2.rst). The same resizes routed alone, in a probe on the
+# touch-up's input, put both on M5 and M6; in the stage, 19 of the 21 inner clock
+# nets so routed stayed on M5 to M7 (runs/upp_top_touchup_3.rst). The buffers
+# stay where this legalises them, and their nets are timed on estimates below.
+set clock_resized [touchup_resized $block $before]
+set clock_routed {}
+if {[llength $clock_resized]} {
+  set_placement_padding -instances [get_cells $clock_resized] -left $::env(TOP_ECO_PADDING_SITES) \
+    -right $::env(TOP_ECO_PADDING_SITES)
+  foreach name $clock_resized { [$block findInst $name] setPlacementStatus PLACED }
+  detailed_placement
+  foreach name $clock_resized {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend clock_routed [$net getName] }
+    }
+  }
+  set clock_routed [lsort -unique $clock_routed]
+  set rebuilt [eco_drop_changed_wires $block $pins_before $clock_resized {} {}]
+  utl::info FLW 9694 "[llength $clock_resized] resized clock buffers legalised, $rebuilt nets routed on their own."
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 9695 "Their guides run [touchup_low_guides_um $block $clock_routed] um under $::env(TOP_MIN_CLOCK_ROUTING_LAYER)."
+  eco_start_global_route
+  foreach name $clock_resized { dict set before $name [[[$block findInst $name] getMaster] getName] }
+}
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -147,10 +226,13 @@ utl::info FLW 9676 "$removed hold buffers removed."
 # The repairs estimate the nets that they change from placement; without the
 # estimate they read those nets on wire load models, which this platform lacks
 # (EST-0027). The estimate comes after the edits above: the repairs stopped on
-# edits made after it (EST-0104). The nets that took a removed buffer's loads are
-# timed on the estimate, every other net on the extraction, in one SPEF a corner
+# edits made after it (EST-0104). The nets that the route builds again are timed
+# on the estimate, every other net on the extraction, in one SPEF a corner
 # (flow/common/spef_nets.py).
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+if {$::env(TOP_TOUCHUP_ROUND) > 1} {
+  set_wire_rc -signal -layer $::env(TOP_TOUCHUP_LATER_SIGNAL_LAYER)
+}
 proc touchup_time {names} {
   set spef $::env(RESULTS_DIR)/5_5_touchup
   estimate_parasitics -placement -spef_file ${spef}_estimate.spef
@@ -163,7 +245,25 @@ proc touchup_time {names} {
     read_spef -corner $corner ${spef}_$corner.spef
   }
 }
-touchup_time [dict keys $merged]
+# The nets that the route builds again: the clock nets routed above, those that
+# took a removed buffer's loads, those whose pins changed, and those on a resized
+# cell, whose wires go although their pins are unchanged
+proc touchup_estimated_nets {block rerouted pins_before before} {
+  set changed $rerouted
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend changed $name }
+  }
+  foreach name [touchup_resized $block $before] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend changed [$net getName] }
+    }
+  }
+  return [lsort -unique $changed]
+}
+set changed [touchup_estimated_nets $block [concat [dict keys $merged] $clock_routed] $pins_before $before]
+touchup_time $changed
+utl::info FLW 9679 "[llength $changed] nets on estimates before the repairs, every other net on the extraction."
 report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_setup_paths_before.rpt
 # Design repair aims under the limits by a margin, since the nets that it buffers
@@ -173,18 +273,15 @@ report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format
 # setup repair read eg_ready[1]'s net 23 ps slower than extracted (it runs on M7)
 # once it tried a move there, and hold repair read the 19.5 fF net of bf_data[991]'s
 # input buffer slower than the route gave (runs/upp_top_touchup_1.rst). After each
-# pass, only the nets whose pins changed stay on estimates, every other net goes
-# back to the extraction, and the next pass repairs what that shows.
+# pass, only the nets that the route builds again stay on estimates, every other
+# net goes back to the extraction, and the next pass repairs what that shows.
 for {set pass 1} {$pass <= $::env(TOP_TOUCHUP_PASSES)} {incr pass} {
   repair_design -slew_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -cap_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(TOP_TOUCHUP_SETUP_MARGIN_PS) -verbose
   repair_timing -hold -hold_margin $::env(TOP_TOUCHUP_HOLD_MARGIN_PS) -setup_margin 0 -verbose
-  set changed [dict keys $merged]
-  dict for {name pins} [eco_net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend changed $name }
-  }
-  touchup_time [lsort -unique $changed]
-  utl::info FLW 9677 "Pass $pass: [llength [lsort -unique $changed]] nets on estimates, every other net on the extraction."
+  set changed [touchup_estimated_nets $block [concat [dict keys $merged] $clock_routed] $pins_before $before]
+  touchup_time $changed
+  utl::info FLW 9677 "Pass $pass: [llength $changed] nets on estimates, every other net on the extraction."
   report_corner_slack
 }
 unset_dont_touch $kept_nets
@@ -193,23 +290,15 @@ unset_dont_touch $kept_cells
 set added [lmap inst [$block getInsts] {
   expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
 }]
-# A cell swapped to another threshold voltage keeps its place and its wires: the
-# kit's flavours of a cell differ only in the threshold layers of their LEF
-# obstructions. Every other resized cell is legalised with the added cells, and its
-# nets are routed again.
-set resized {}
+set resized [touchup_resized $block $before]
+foreach name $resized { [$block findInst $name] setPlacementStatus PLACED }
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
-  if {[regsub {_(L|R|SL)$} [dict get $before $name] {}] eq [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
-    incr swapped
-    continue
-  }
-  lappend resized $name
-  $inst setPlacementStatus PLACED
+  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr swapped }
 }
-utl::info FLW 9673 "[llength $added] cells added, [llength $resized] resized, $swapped swapped in threshold voltage, $removed removed by the touch-up."
+set swapped [expr {$swapped - [llength $resized]}]
+utl::info FLW 9673 "[llength $added] cells added, [llength $resized] resized and [llength $clock_resized] clock buffers resized, $swapped swapped in threshold voltage, $removed removed by the touch-up."
 set moving [concat $added $resized]
 if {[llength $moving]} {
   set_placement_padding -instances [get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
@@ -237,6 +326,9 @@ set rebuilt [eco_drop_changed_wires $block $pins_before $resized $kept $pins_bef
 utl::info FLW 9675 "$rebuilt nets to route again."
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_congestion.rpt
+if {[llength $clock_routed]} {
+  utl::info FLW 9696 "The clock nets routed on their own: guides [touchup_low_guides_um $block $clock_routed] um under $::env(TOP_MIN_CLOCK_ROUTING_LAYER)."
+}
 
 source $::env(TOP_ROOT)/flow/common/eco_route.tcl
 route_eco $added $kept $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_drc.rpt $::env(TOP_ECO_CLEAR_UM) $::env(TOP_ECO_CLEAR_PINS) 0

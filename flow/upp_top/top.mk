@@ -54,7 +54,7 @@ TOP_ECO ?= 1
 # own extraction (flow/upp_top/eco_touchup.tcl, settings in touchup.mk).
 include $(TOP_DIR)/touchup.mk
 TOP_TOUCHUP_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, touchup.mk eco_touchup.tcl eco_extract.tcl \
-    net_names.tcl eco_global_route.tcl port_skew.tcl) \
+    net_names.tcl eco_global_route.tcl port_skew.tcl eco_swap.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl \
     flow/common/slack_report.tcl \
     flow/common/spef_nets.py)
@@ -147,6 +147,8 @@ $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
 # off the failing setup paths, then slew, setup and hold repair; only the nets that
 # it changes are routed again.
 # Each round starts from the one before and its extraction (TOP_TOUCHUP_ROUNDS).
+# Threshold-voltage swaps of clock buffers then mend the last setup misses on the
+# last round's extraction, with no routing (flow/upp_top/eco_swap.tcl).
 $(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
 	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_5_touchup_in.odb
 	for round in $$(seq 1 $(TOP_TOUCHUP_ROUNDS)); do \
@@ -156,7 +158,11 @@ $(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
 	    PART_VIEWS=$(TOP_ECO_PART_VIEWS) TOP_TOUCHUP_ROUND=$$round && \
 	  cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_5_touchup_in.odb || exit 1; \
 	done
-	cp $(TOP_RESULTS)/5_5_touchup.odb $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_swap_extract \
+	  ECO_EXTRACT_ODB=5_5_touchup.odb ECO_EXTRACT_SPEF=5_5_swap.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_swap.tcl) RUN_LOG_NAME_STEM=5_5_swap \
+	  PART_VIEWS=$(TOP_ECO_PART_VIEWS)
+	cp $(TOP_RESULTS)/5_5_swap.odb $@
 
 define top_final_copies
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)

@@ -7,8 +7,17 @@ TOP_TOUCHUP ?= 1
 # input nets' slew at 268 ps where their extraction reads 405 ps (seventh attempt),
 # so a further round repairs what the route then shows. Each round's router makes
 # full passes over the top whatever the change (about 30 minutes each on 8
-# threads), so one round is the default (runs/upp_top_touchup_1.rst).
-TOP_TOUCHUP_ROUNDS ?= 1
+# threads). The first round of the third form met setup and port skew, and its
+# route read hold -26.8 ps at FF on nets that it had timed on estimates, so a
+# second round repairs them on its extraction (runs/upp_top_touchup_3.rst).
+TOP_TOUCHUP_ROUNDS ?= 2
+# From the second round on, the repairs estimate signal nets on this layer's
+# resistance and capacitance instead of the platform's mean. The 391 nets that the
+# first round estimated ran 14,552 um once routed, 83% of it on nets over 80 um
+# with 62% of those on M7, at a length-weighted 21.0 ohm/um (M4 20.3, the
+# platform's estimate 32.3); the worst hold miss after its route is on
+# bf_data[991]'s input net, 144 um on M7 (runs/upp_top_touchup_3.rst).
+export TOP_TOUCHUP_LATER_SIGNAL_LAYER = M4
 
 # A hold buffer on a path that misses setup at SS comes out when every hold path
 # through it holds by this much at both corners; the margin covers the buffer's
@@ -30,7 +39,9 @@ export TOP_TOUCHUP_SLEW_MARGIN = 10
 export TOP_TOUCHUP_PASSES = 2
 
 # Port skew (flow/upp_top/port_skew.tcl), 1 to size the clock leaves of port
-# registers towards the mean arrival before the repairs. On the first round's
+# registers towards the mean arrival before the repairs, in the first round only:
+# a later round repairs what the route of the first shows, with the clock as
+# routed. On the first round's
 # database a probe of these settings read 47.3 and -30.7 ps at SS for the latest
 # and earliest port registers, from 63.7 and -51.7 ps, and 39.1 ps at FF.
 export TOP_TOUCHUP_PORT_SKEW = 1
@@ -56,3 +67,15 @@ export TOP_TOUCHUP_EARLY_PS = 40
 export TOP_TOUCHUP_EARLY_LEVELS = 9
 # TOP_TOUCHUP_REPAIR_ONLY, when set, stops the touch-up before routing and writes
 # 5_5_touchup_repaired.odb, to judge the repairs.
+
+# Threshold-voltage swaps after the last round (flow/upp_top/eco_swap.tcl): a
+# register under TOP_SWAP_SETUP_PS of setup slack at SS gets the buffers of the
+# single-load chain above its clock leaf, up to TOP_SWAP_CLOCK_LEVELS of them and
+# the leaf, swapped from LVT to RVT one at a time, while its leaf's registers keep
+# TOP_SWAP_HOLD_PS of hold and TOP_SWAP_SETUP_PS of setup and their clock slew
+# stays under TOP_SWAP_CLOCK_SLEW_PS at SS. A swap of one such buffer (a BUFx12)
+# read 6.1 ps later at SS in a probe (runs/upp_top_touchup_3.rst).
+export TOP_SWAP_SETUP_PS = 3
+export TOP_SWAP_HOLD_PS = 3
+export TOP_SWAP_CLOCK_SLEW_PS = 50
+export TOP_SWAP_CLOCK_LEVELS = 8
