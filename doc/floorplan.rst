@@ -399,7 +399,12 @@ above them up, swaps the leaves and gated trees of early port registers to
 RVT and clock gates on failing enables to LVT, and repairs in two passes, each
 timed back on the extraction: setup -0.26 ps, port skew 64.3 ps at SS on 16
 port registers under two level-4 nets that the route moved to M4
-(runs/upp_top_touchup_2.rst). The final stage starts from it.
+(runs/upp_top_touchup_2.rst). In its third form it routes the clock nets of
+the buffers that it resizes first, on their own, leaves the registers to the
+repairs, runs a second round on the first round's extraction, and ends with
+threshold-voltage swaps of clock buffers for the last setup misses: setup
++5.8 ps, hold +2.1 ps at FF and port skew 49.1 ps at SS with none over
+(runs/upp_top_touchup_3.rst). The final stage starts from it.
 
 Bumps
 ~~~~~

@@ -94,26 +94,28 @@ estimate on the tree database.
      - runs/upp_top_grt_5.rst
    * - top, ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` for
        a rising edge in its own Liberty views at SS, TT and FF (the touch-up
-       ECO's final database in its second form on the seventh attempt, whose
+       ECO's final database in its third form on the seventh attempt, whose
        feed balance delays the spine by three stages; the touch-up sizes only
-       leaves of port registers, the buffers above them and two clock gates)
-     - 429.1 / 729.4, 337.4 / 554.4, 284.6 / 455.2 ps (first form: 429.6 /
-       727.4, 337.8 / 554.4, 285.0 / 455.2 ps; sixth attempt: 403.2 / 658.3,
+       leaves of port registers, the buffers above them and two clock gates,
+       and swaps one delay buffer to RVT)
+     - 428.9 / 729.5, 337.3 / 554.5, 284.5 / 455.2 ps (second form: 429.1 /
+       729.4, 337.4 / 554.4, 284.6 / 455.2 ps; sixth attempt: 403.2 / 658.3,
        317.6 / 501.7, 269.0 / 411.9 ps); the maximum reads below the minimum,
        which has not been explained, so neither figure should be used as the
        top's insertion delay yet
-     - views/upp_top (runs/upp_top_touchup_2.rst, runs/upp_top_eco_5.rst)
+     - views/upp_top (runs/upp_top_touchup_3.rst, runs/upp_top_eco_5.rst)
    * - top, clock arrival at SS and FF in flat timing: top registers' mean,
        and the partitions' clock pins' mean
-     - 878.4 and 470.7 ps at SS; 543.0 and 300.9 ps at FF
-     - runs/flat_timing_9.rst
+     - 878.4 and 470.9 ps at SS; 542.9 and 301.0 ps at FF
+     - runs/flat_timing_10.rst
    * - top, port skew at SS, TT and FF (limit 50 ps, the touch-up ECO's
-       final database in its second form, on the signed-off partition's views)
-     - 64.3, 59.1 and 55.9 ps, with 16 of 3,902 port registers over at each
-       corner (first form: 63.7, 54.6 and 48.5 ps, 105 and 8 over at SS and
-       TT; seventh attempt before the touch-up: 63.5, 54.4 and 48.4 ps; v6:
-       101.1, 88.2 and 79.4 ps)
-     - runs/upp_top_touchup_2.rst, runs/upp_top_touchup_1.rst
+       final database in its third form, on the signed-off partition's views)
+     - 49.1, 43.8 and 41.4 ps, with none of 3,902 port registers over
+       (second form: 64.3, 59.1 and 55.9 ps, 16 over at each corner; first
+       form: 63.7, 54.6 and 48.5 ps; seventh attempt before the touch-up:
+       63.5, 54.4 and 48.4 ps; v6: 101.1, 88.2 and 79.4 ps)
+     - runs/upp_top_touchup_3.rst, runs/upp_top_touchup_2.rst,
+       runs/upp_top_touchup_1.rst
 
 A partition's registers are clocked its insertion delay after its own clock
 pin, which its Liberty views give as ``max_clock_tree_path`` (the latest
@@ -205,8 +207,9 @@ against the spine, the third and fourth two and the second none. On the
 seventh ECO attempt's final database flat timing reads 3 hold misses at FF
 inside the partitions, against 1,189 before (runs/upp_top_eco_5.rst,
 runs/flat_timing_7.rst), 3 after the touch-up ECO's first form, worst -9.2 ps
-(runs/flat_timing_8.rst), and 2 after its second form, worst -10.4 ps
-(runs/flat_timing_9.rst).
+(runs/flat_timing_8.rst), 2 after its second form, worst -10.4 ps
+(runs/flat_timing_9.rst), and the same 2 after its third form, worst -10.3 ps
+(runs/flat_timing_10.rst).
 
 Reset
 -----

@@ -398,6 +398,37 @@ the cause, the fix and the report lines.
      - 0 (router, 5 passes, 86 minutes); drc passes
      - 703,342 um; 150 cells added, 7 removed; port skew 64.3 ps (16 over;
        47.3 ps before routing); slew met
+   * - upp_top_touchup_3, touch-up ECO in its third form, round 1 (clock
+       nets of resized clock buffers routed first, registers left to the
+       repairs) on the seventh attempt's routed database
+     - final database; sign-off run ``upp_top_V`` (slack, clocks,
+       electrical)
+     - +2.2 ps (sign-off SS; flow before routing +9.6 ps)
+     - 0
+     - -26.8 ps (sign-off FF, 7 endpoints; -21.1 ps SS)
+     - 
+     - 0 (router, 5 passes, 89 minutes)
+     - 703,361 um; 169 cells added, 7 removed; port skew 49.0 ps, none over
+   * - upp_top_touchup_3, round 2 (M4's wire RC on estimates) on round 1's
+       routed database
+     - final database; sign-off run ``upp_top_W`` (slack, clocks,
+       electrical)
+     - -1.1 ps (sign-off SS, 1 endpoint; flow before routing +8.2 ps)
+     - -1.1 ps
+     - +2.1 ps (sign-off FF)
+     - 
+     - 0 (router, 5 passes, 64 minutes)
+     - 703,393 um; 27 cells added; port skew 49.2 ps, none over
+   * - upp_top_touchup_3, threshold-voltage swaps of clock buffers on round
+       2's routed database
+     - final database; every sign-off group run passes (runs ``upp_top_X``,
+       ``upp_top_X_drc``, ``upp_top_Xb``; power and rebuilt not yet run)
+     - +5.8 ps (sign-off SS)
+     - 0
+     - +2.1 ps (sign-off FF; +8.9 ps SS)
+     - 
+     - no routing; drc passes
+     - 1 clock buffer to RVT; port skew 49.1 ps, none over; slew met
    * - upp_part_mutants_2 (benches for mutant survivors)
      - benches and mutants at both levels
      - 
@@ -463,3 +494,11 @@ the cause, the fix and the report lines.
      - 
      - 
      - 518,789 drivers annotated
+   * - flat_timing_10 (the touch-up ECO's third form)
+     - flat timing, four corner and mode runs
+     - -61.2 ps (SS func, scan inputs inside partitions); met at the top
+     - -0.6 ns
+     - met at the top; -10.3 ps inside (FF, 2 endpoints)
+     - 
+     - 
+     - 518,835 drivers annotated
