@@ -421,7 +421,7 @@ the cause, the fix and the report lines.
      - 703,393 um; 27 cells added; port skew 49.2 ps, none over
    * - upp_top_touchup_3, threshold-voltage swaps of clock buffers on round
        2's routed database
-     - final database; every sign-off group run passes (runs ``upp_top_X``,
+     - final database; every sign-off group run passes (runs ``upp_top_X2``,
        ``upp_top_X_drc``, ``upp_top_Xb``; power and rebuilt not yet run)
      - +5.8 ps (sign-off SS)
      - 0

@@ -229,7 +229,11 @@ Sign-off
 --------
 
 Run ``upp_top_X`` (slack, clocks, electrical) on the final database after the
-swaps; the other groups are runs ``upp_top_X_drc`` and ``upp_top_Xb``.
+swaps; the other groups are runs ``upp_top_X_drc`` and ``upp_top_Xb``. In run
+``upp_top_X`` every timing item passed, and slack and clocks failed only on
+their pending rows, which sign-off asks to remove once nothing fails under
+them; with signoff/pending emptied, run ``upp_top_X2`` passes slack, clocks and
+electrical with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +278,14 @@ swaps; the other groups are runs ``upp_top_X_drc`` and ``upp_top_Xb``.
 Every other group passes or does not apply on the same database: run
 ``upp_top_Xb`` passes 24 groups (lvs, ir at 1.75% on VDD and 1.78% on VSS,
 equiv, rtl, gatesim, bench, mutants 29 of 30 and 20 of 20, coverage 100% of
-lines and branches, levels, goals and the rest; frozen, antenna and faults
-do not apply), and drc passes (run ``upp_top_X_drc``, 713 of 3,565 windows, 3,884 s). Power and
-rebuilt have not yet run on this database; the committed views and power
-report are the second form's. ``make layout-check-top`` passes (0% SLVT, 97.3% of
-registers gated, widest channel 11.880 um), ``make scan-sim-top`` shifts all
-106 chains, and flat timing meets every top endpoint at SS and FF
-(runs/flat_timing_10.rst). The top has not had a ``signoff run --record``.
+lines and branches, levels, goals and the rest; frozen, antenna and faults do
+not apply), and drc passes (run ``upp_top_X_drc``, 713 of 3,565 windows, 3,884
+s). Power and rebuilt have not yet run on this database; the committed views
+and power report are the second form's. ``make layout-check-top`` passes (0%
+SLVT, 97.3% of registers gated, widest channel 11.880 um), ``make
+scan-sim-top`` shifts all 106 chains, and flat timing meets every top endpoint
+at SS and FF (runs/flat_timing_10.rst). The top has not had a ``signoff run
+--record``.
 
 Open
 ----
