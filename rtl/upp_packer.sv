@@ -4,8 +4,15 @@
 // the message and section headers in front when the beat opens a section, giving a
 // left-aligned chunk of up to 240 bits. The accumulator appends the chunk to the bits
 // it holds and sends the first 128 as a word. It takes any chunk while it holds fewer
-// than 128 bits, and a chunk of at most 128 bits also while it holds more, so a short
-// beat at a section end is absorbed early and does not leave a cycle without a word.
+// than 128 bits, and while it holds more it sends a word from them and also takes
+// the chunk if what is left after the word and the chunk fit in its 240 bits. So while
+// chunks bring more bits than the words take out, it fills up to 240 bits, and a short
+// beat at a section end (40 bits for one 16-bit RE) then finds a word's worth held and
+// leaves no cycle without a word. The accumulator takes at most one chunk a cycle, so
+// where the chunks bring barely more than 128 bits a cycle (one 13-bit RE per PRB:
+// 136-bit beats and a 34-bit last beat) it holds too few bits for a short beat, and a
+// cycle inside a message can still pass without a word; the chunk supply then bounds
+// the rate.
 // At a message end the last bits are sent zero-padded while the next message's first
 // chunk is taken in.
 module upp_packer import upp_pkg::*; (
@@ -171,7 +178,7 @@ module upp_packer import upp_pkg::*; (
 
   logic [CHUNK_BITS-1:0] chunk;
   logic [7:0] chunk_length;
-  logic chunk_short;
+  logic [8:0] chunk_room;
   logic chunk_msg_last;
 
   always_ff @(posedge gated_clk) begin
@@ -186,7 +193,8 @@ module upp_packer import upp_pkg::*; (
     if (chunk_load) begin
       chunk <= chunk_next;
       chunk_length <= chunk_length_next;
-      chunk_short <= chunk_length_next <= 8'd128;
+      // the most bits that may be held, word included, when the chunk joins a full buffer
+      chunk_room <= 9'(CHUNK_BITS + WORD_BITS) - {1'b0, chunk_length_next};
       chunk_msg_last <= cm_msg_last;
     end
   end
@@ -195,12 +203,15 @@ module upp_packer import upp_pkg::*; (
   // The held bits are left-aligned in held_bits and count says how many are valid.
   // With end_pending set they end a message and go out padded, which frees the buffer
   // for the next message's first chunk in the same cycle. A chunk taken while full
-  // lands at count - 128, which is count[6:0], so one shifter serves both cases. An
-  // empty buffer is masked off, so held_bits needs no reset.
+  // lands at count - 128, which is count[6:0], so one shifter serves both cases; it is
+  // taken only if count - 128 plus its length is at most 240 (fits), so the bits after
+  // the word still fit in held_bits. An empty buffer is masked off, so held_bits needs
+  // no reset.
   logic [CHUNK_BITS-1:0] held_bits;
   logic message_start;
   logic out_space;
   logic full;
+  logic fits;
   logic flush;
   logic empty;
   logic [6:0] join_shift;
@@ -219,7 +230,8 @@ module upp_packer import upp_pkg::*; (
   assign full = count[7];
   assign flush = end_pending & ~full;
   assign empty = count == '0;
-  assign accumulate = chunk_valid & out_space & (~full | (chunk_short & ~end_pending));
+  assign fits = {1'b0, count} <= chunk_room;
+  assign accumulate = chunk_valid & out_space & (~full | (fits & ~end_pending));
   assign join_shift = end_pending ? 7'd0 : count[6:0];
 
   always_comb begin
