@@ -11,7 +11,6 @@ export TMPDIR := /tmp
 include flow/upp_part/part.mk
 include flow/upp_top/top.mk
 include flow/common/check_layout.mk
-include tests/coverage/coverage.mk
 include flow/common/flat_timing.mk
 
 .PHONY: all handoff check check-model check-cases bench-part bench-top early model signoff clean \
@@ -49,7 +48,7 @@ $(BUILD)/power/%/power.txt:
 # runs (make -k), and the target fails if any of them fails.
 # Sign-off compares the committed power reports with the built ones, so each
 # level's run comes after its power report.
-SIGNOFF_STEPS = signoff-part signoff-top xcheck coverage layout-check flat-timing scan-sim
+SIGNOFF_STEPS = signoff-part signoff-top xcheck layout-check flat-timing scan-sim
 signoff: handoff
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
@@ -61,7 +60,7 @@ signoff-top: top-views part-views power-report-top
 	signoff run signoff/upp_top.toml -j $(THREADS) --out $(BUILD)/signoff/upp_top
 
 # checks that CI runs on every landing
-check: check-model check-cases xcheck coverage bench-part bench-top part-place floorplan-check scan-clock-check early
+check: check-model check-cases xcheck bench-part bench-top part-place floorplan-check scan-clock-check early
 
 check-model:
 	$(PYTHON) -m pytest -q model
@@ -70,10 +69,10 @@ check-cases:
 	$(PYTHON) tests/gen_cases.py --check
 
 bench-part:
-	signoff run signoff/upp_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part
+	signoff run signoff/upp_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part
 
 bench-top:
-	signoff run signoff/upp_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top
+	signoff run signoff/upp_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top
 
 # the equivalence proof of a surviving mutant and its two negative checks,
 # outside CI (about a minute)
