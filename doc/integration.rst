@@ -241,11 +241,11 @@ units:
 
 Because the ready registers reset from the first stage, every ready output is
 low before the logic behind it sees reset, and it stays low until the
-partitions report that they are out of reset. Ready and valid outputs fall
-within 8 cycles after ``rst_n`` falls, ready rises within 8 cycles after
-``rst_n`` rises, and the testbenches check both bounds. The 16 cycles cover
-the five stages and every handshake behind them (see "Butterbur-UPP
-specification", section "Reset").
+partitions report that they are out of reset. "Butterbur-UPP specification",
+section "Reset", bounds the cycles until ready, valid and ``cp_drop`` outputs
+fall and until ready rises again, and says how they are counted. The
+testbenches check these bounds. The 16 cycles cover the five stages and every
+handshake behind them.
 
 Reset drops everything in flight: queued descriptors, both grid halves and
 any message on egress. A transfer accepted between ``rst_n`` falling and ready
@@ -415,11 +415,12 @@ while the traffic is idle or before the descriptors that need it.
 An entry that ages out is retired and its credit returns to the top as for
 any other retirement. Its unserved symbols are not sent, and nothing is
 flagged: ``cp_drop`` reports only descriptors dropped for lack of credit. A
-section already being read when its entry ages out is finished, because the
-reader keeps its own copy of the section's fields. A half that ages out is
-freed, and a descriptor that arrives after that finds no data. A framer that
-holds ``eg_ready`` low for longer than the limit can therefore lose sections
-whose entries were still waiting.
+section whose descriptor the reader has already taken is still sent
+("Butterbur-UPP specification", section "Descriptors, slots and retirement",
+says when the reader takes one). A half that ages out is freed, and a
+descriptor that arrives after that finds no data. A framer that holds
+``eg_ready`` low for longer than the limit can therefore lose sections whose
+entries the reader had not yet taken.
 
 The limits are these:
 
@@ -469,9 +470,9 @@ C-plane processor
   after the transfer. The processor cannot see the credits, so its own
   schedule must keep each partition's descriptors in flight within sixteen,
   and it can count the ``cp_drop`` pulses to find any that were lost.
-- A malformed descriptor (PRB count of zero, a range past PRB 273, an empty
-  reMask or a width outside 8 to 16) is discarded in the partition with its
-  credit returned and no flag.
+- A malformed descriptor, as "Butterbur-UPP specification" defines it in
+  section "Descriptors, slots and retirement", is discarded in the partition
+  with its credit returned and no flag.
 - Descriptors should lead their data by at most the window above, and by no
   more than one slot at the reset value. A descriptor that arrives after its
   data is served only while the data is still in the grid, which under
@@ -497,10 +498,22 @@ Framer
 - With the partition idle and the layer-symbol already in the grid, a
   section's first payload word reaches egress at most 20 cycles after its
   descriptor is accepted, which the framer's fixed header buffer relies on.
+- With the partition idle and the descriptor queued before its data, the
+  first payload word follows the layer-symbol's last ``bf`` word by at most 21
+  cycles at the top's ports (runs/interface_figures_1.rst).
+- Idle, in both figures, means that no other section of the partition is
+  being read or waiting to be sent from the start of the count until the
+  first payload word. The beamformer may be writing the other half. Further
+  descriptors for the same layer-symbol, queued right behind the first, count
+  as waiting. With them the message's first word came up to 23 cycles after
+  a descriptor that arrived after its data, and up to 25 cycles after the last
+  ``bf`` word when the descriptors were queued first
+  (runs/interface_figures_1.rst).
 - ``eg_ready`` may be held low for any time. Back-pressure fills the merge and
   then stops the partitions' readers, their grid halves stay in use, and the
-  beamformer ports stall once no half is free. Nothing is lost except entries
-  that age out while they wait.
+  beamformer ports stall once no half is free. Nothing is lost except sections
+  whose entries age out before the reader takes them (see "Descriptor timing
+  window" above).
 
 Hand-off views
 --------------

@@ -214,7 +214,7 @@ Registers
 ---------
 
 Each partition has these registers. They are written only, by configuration
-packets.
+packets. Value bits above a register's bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,11 @@ Where requests meet
      - never at once: the writer claims only a free half, or a full half that
        the reader is not using and that no queued descriptor needs; a first
        word waits until one exists, and the partition's two-entry input
-       buffer takes that word and one more before ``bf_ready`` falls
+       buffer takes that word and one more before ``bf_ready`` falls. At the
+       top, the skid register in the spine adds two entries, so
+       ``bf_ready[p]`` falls after the waiting first word and at most three
+       more (three in every probe of runs/interface_figures_1.rst, also with
+       the previous layer-symbol's last word in the cycle before)
    * - two full halves both pending
      - the reader serves the half that became full first
    * - two descriptors for one layer-symbol
@@ -300,4 +304,8 @@ Where requests meet
    * - a descriptor and the reclaim or expiry of its half in one cycle
      - the descriptor counts as queued from the cycle after it is accepted,
        so the half is reclaimed or freed and the descriptor is not served
-       from it
+       from it. At the top's ports, a descriptor transferred in the same cycle
+       as the first word whose claim takes its half, or earlier, is served
+       from it. One transferred a cycle or more after that word is not, when
+       the word claims the half without waiting
+       (runs/interface_figures_1.rst)

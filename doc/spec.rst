@@ -144,6 +144,12 @@ credit on ``cp_credit``. An entry is retired when one of these holds:
    cannot match data sixteen slots later. The reader keeps its own copy of a
    section's fields, so retiring an entry during its service is harmless.
 
+The reader takes a message's first descriptor when it starts the message, and
+each next one while the section ahead of it is being read. From then the
+descriptor's symbol counts as served, and its section is sent even if the
+entry retires or ages out. Ageing therefore loses only symbols that the reader
+has not yet taken.
+
 Rule 2 is judged in every cycle over the halves as they are, so it holds while
 the finished layer-symbol's half stays full. An entry that arrives late for a
 slot whose data has gone is therefore retired at once, and one that arrives
@@ -160,7 +166,7 @@ lead, the slot and the drain. At the reset value an entry lives at least
 against a match sixteen slots later.
 
 At most one entry is retired per cycle. A descriptor with a PRB count of
-zero, a start PRB and count that pass PRB 273, an empty reMask or a mantissa
+zero, a start PRB plus PRB count above 273, an empty reMask or a mantissa
 width outside 8 to 16 is discarded on arrival and its credit is returned at
 once. A descriptor with an empty symbol mask is accepted and retired by rule
 1 in the next cycle.
@@ -356,10 +362,11 @@ the configuration registers' reset values and the top's credits (16 per
 partition), and drops every word in flight. While any logic behind a port is
 in reset, that port's ready is low and its outputs are not valid. Ready and
 valid outputs fall within 8 cycles after ``rst_n`` falls, and ready rises
-within 8 cycles after ``rst_n`` rises. A transfer accepted in the cycles
-between ``rst_n`` falling and ready falling is lost with the rest of the
-traffic in flight. There is one clock domain, so there is
-no other reset.
+within 8 cycles after ``rst_n`` rises. Cycles are counted from the first rising
+edge that samples ``rst_n`` at its new level. ``cp_drop`` falls within the same
+8 cycles and then does not pulse until ready has risen. A transfer accepted in
+the cycles between ``rst_n`` falling and ready falling is lost with the rest of
+the traffic in flight. There is one clock domain, so there is no other reset.
 
 Clocks and test
 ---------------
