@@ -9,6 +9,7 @@ package upp_tb_pkg;
   localparam int MAX_RACES = 256;
   localparam int BF_MAX_WORDS = 3 * 384 + 7;
   localparam logic [31:0] MAGIC = 32'h55505043;
+  localparam int FORMAT = 3;
 
   // script operations, as tests/gen_cases.py writes them
   localparam logic [7:0] OP_CP = 8'h01;
@@ -38,6 +39,7 @@ package upp_tb_pkg;
   localparam int FIG_SHORT = 3;
   localparam int FIG_LATENCY = 4;
   localparam int FIG_PEAK = 5;
+  localparam int FIG_SINGLE = 6;
 
   // rates and latency that the specification's budgets promise
   localparam int MIN_DENSE_RATE = 3960;
@@ -72,6 +74,11 @@ package upp_tb_pkg;
   int message_sections [PARTS];
   longint message_first [PARTS];
   longint message_res [PARTS];
+  longint message_bytes [PARTS];
+  longint message_busy [PARTS];
+  longint message_word_cycle [PARTS];
+  int message_prbs [PARTS];
+  bit message_single [PARTS];
   bit word_content [PARTS];
   logic [7:0] section_header [PARTS][6];
   int section_header_in_word [PARTS];
@@ -79,7 +86,6 @@ package upp_tb_pkg;
   int entry [PARTS];
   int section_position [PARTS];
   int section_length [PARTS];
-  int section_address [PARTS];
   bit section_failed [PARTS];
   int list_start [PARTS];
   int list_count [PARTS];
@@ -96,6 +102,10 @@ package upp_tb_pkg;
   longint stat_first [PARTS][MAX_MESSAGES];
   longint stat_last [PARTS][MAX_MESSAGES];
   longint stat_res [PARTS][MAX_MESSAGES];
+  longint stat_bytes [PARTS][MAX_MESSAGES];
+  longint stat_idle [PARTS][MAX_MESSAGES];
+  int stat_prbs [PARTS][MAX_MESSAGES];
+  bit stat_single [PARTS][MAX_MESSAGES];
   longint probe_cycle [PARTS];
   bit probe_open [PARTS];
   longint latency_max;
@@ -150,6 +160,10 @@ package upp_tb_pkg;
     $readmemh(path, mem);
     if (mem[0][127:96] != MAGIC) begin
       $display("BENCH FAIL: %s is not a case file (first word %h)", path, mem[0]);
+      $finish;
+    end
+    if (int'(mem[0][31:0]) != FORMAT) begin
+      $display("BENCH FAIL: %s has format %0d, the bench reads %0d", path, mem[0][31:0], FORMAT);
       $finish;
     end
     section_base = int'(mem[2][127:96]);
@@ -252,13 +266,27 @@ package upp_tb_pkg;
     return mem[a][104];
   endfunction
 
-  // sections are packed bytes, and an entry holds its first byte's offset
-  function automatic logic [7:0] section_byte(int address, int offset);
+  function automatic int entry_length(int a);
+    return int'(mem[a][39:24]);
+  endfunction
+
+  function automatic longint entry_res(int a);
+    return longint'(mem[a][23:0]);
+  endfunction
+
+  // Section bytes are packed in one area. An entry holds the offsets of its
+  // 6 header bytes and of its payload, which sections cut from the same PRBs
+  // of one layer-symbol may share.
+  function automatic logic [7:0] area_byte(int offset);
     logic [127:0] w;
-    int b;
-    b = address + offset;
-    w = mem[section_base + b / 16];
-    return w[127 - 8 * (b % 16) -: 8];
+    w = mem[section_base + offset / 16];
+    return w[127 - 8 * (offset % 16) -: 8];
+  endfunction
+
+  function automatic logic [7:0] section_byte(int a, int position);
+    if (position < 6)
+      return area_byte(int'(mem[a][95:64]) + position);
+    return area_byte(int'(mem[a][63:40]) + position - 6);
   endfunction
 
   function automatic string tag_text(logic [10:0] tag);
@@ -296,13 +324,10 @@ package upp_tb_pkg;
   endfunction
 
   function automatic string section_text(int a);
-    int address;
-    address = int'(mem[a][95:64]);
     return $sformatf("id %0d (header %02x%02x%02x%02x%02x%02x)",
-                     {section_byte(address, 0), section_byte(address, 1)} >> 4,
-                     section_byte(address, 0), section_byte(address, 1),
-                     section_byte(address, 2), section_byte(address, 3),
-                     section_byte(address, 4), section_byte(address, 5));
+                     {section_byte(a, 0), section_byte(a, 1)} >> 4,
+                     section_byte(a, 0), section_byte(a, 1), section_byte(a, 2),
+                     section_byte(a, 3), section_byte(a, 4), section_byte(a, 5));
   endfunction
 
   function automatic void advance_open(int p);
@@ -351,6 +376,15 @@ package upp_tb_pkg;
                      tag_text(message_tag[p])));
     section_length[p] = 6 + count * (1 + (2 * width * res + 7) / 8);
     section_position[p] = 6;
+    message_bytes[p] += section_length[p];
+
+    // single-RE 16-bit sections of one length
+    if (message_sections[p] == 0) begin
+      message_prbs[p] = count;
+      message_single[p] = 1'b1;
+    end
+    if (res != 1 || width != 16 || count != message_prbs[p])
+      message_single[p] = 1'b0;
     section_failed[p] = 1'b0;
     entry[p] = find_entry(p, message_tag[p]);
     if (entry[p] < 0) begin
@@ -358,20 +392,19 @@ package upp_tb_pkg;
                      tag_text(message_tag[p])));
       section_failed[p] = 1'b1;
     end else begin
-      section_address[p] = int'(mem[entry[p]][95:64]);
       for (int k = 0; k < 6; k++)
-        if (section_header[p][k] != section_byte(section_address[p], k)) begin
+        if (section_header[p][k] != section_byte(entry[p], k)) begin
           fail($sformatf("partition %0d: %s section header %s, expected %s", p,
                          tag_text(message_tag[p]), header_text(p), section_text(entry[p])));
           section_failed[p] = 1'b1;
           break;
         end
-      if (!section_failed[p] && section_length[p] != int'(mem[entry[p]][63:32])) begin
+      if (!section_failed[p] && section_length[p] != entry_length(entry[p])) begin
         fail($sformatf("partition %0d: section length %0d, expected %0d", p,
-                       section_length[p], mem[entry[p]][63:32]));
+                       section_length[p], entry_length(entry[p])));
         section_failed[p] = 1'b1;
       end
-      message_res[p] += longint'(mem[entry[p]][31:0]);
+      message_res[p] += entry_res(entry[p]);
     end
     state[p] = ST_PAYLOAD;
     if (section_position[p] == section_length[p])
@@ -433,10 +466,10 @@ package upp_tb_pkg;
       end
       ST_PAYLOAD: begin
         word_content[p] = 1'b1;
-        if (!section_failed[p] && b != section_byte(section_address[p], section_position[p])) begin
+        if (!section_failed[p] && b != section_byte(entry[p], section_position[p])) begin
           fail($sformatf("partition %0d: %s section %s byte %0d (word byte %0d): expected %02x, seen %02x",
                          p, tag_text(message_tag[p]), header_text(p), section_position[p],
-                         position, section_byte(section_address[p], section_position[p]), b));
+                         position, section_byte(entry[p], section_position[p]), b));
           section_failed[p] = 1'b1;
         end
         section_position[p]++;
@@ -472,6 +505,9 @@ package upp_tb_pkg;
       message_sections[p] = 0;
       message_first[p] = cycle;
       message_res[p] = 0;
+      message_bytes[p] = 0;
+      message_busy[p] = 0;
+      message_word_cycle[p] = -1;
       if (probe_open[p]) begin
         probe_open[p] = 1'b0;
         latency_count++;
@@ -479,6 +515,11 @@ package upp_tb_pkg;
         if (cycle - probe_cycle[p] > latency_max)
           latency_max = cycle - probe_cycle[p];
       end
+    end
+    // At the top a partition may send two words in one beat.
+    if (cycle != message_word_cycle[p]) begin
+      message_busy[p]++;
+      message_word_cycle[p] = cycle;
     end
     word_content[p] = 1'b0;
     zero_run_here[p] = 1'b0;
@@ -512,6 +553,10 @@ package upp_tb_pkg;
         stat_first[p][message_count[p]] = message_first[p];
         stat_last[p][message_count[p]] = cycle;
         stat_res[p][message_count[p]] = message_res[p];
+        stat_bytes[p][message_count[p]] = message_bytes[p];
+        stat_idle[p][message_count[p]] = cycle - message_first[p] + 1 - message_busy[p];
+        stat_prbs[p][message_count[p]] = message_prbs[p];
+        stat_single[p][message_count[p]] = message_single[p];
         message_count[p]++;
       end
       in_message[p] = 1'b0;
@@ -696,6 +741,15 @@ package upp_tb_pkg;
     return longint'(real'(cycles) * period_ns);
   endfunction
 
+  // REs per 1,000 cycles of a message, taking a cycle for every 16 section bytes
+  // and adding the cycles without a word between its first and last word; the
+  // message header and the padding of its last word are left out
+  function automatic longint spec_rate(int p, int k);
+    if (stat_bytes[p][k] + stat_idle[p][k] == 0)
+      return 0;
+    return stat_res[p][k] * 16000 / (stat_bytes[p][k] + 16 * stat_idle[p][k]);
+  endfunction
+
   function automatic void print_figure(int kind);
     longint best;
     longint window_start;
@@ -745,7 +799,28 @@ package upp_tb_pkg;
           $display("FIGURE window_end_ns %0d", ns(window_end));
         end
       end
-      FIG_SPARSE, FIG_SHORT: begin
+      FIG_SPARSE: begin
+        // slowest message
+        for (int p = 0; p < PARTS; p++)
+          for (int k = 0; k < message_count[p]; k++) begin
+            rate = spec_rate(p, k);
+            if (best < 0 || rate < best) begin
+              best = rate;
+              $display("slowest so far: partition %0d message %0d, %0d REs in %0d section bytes and %0d cycles without a word",
+                       p, k, stat_res[p][k], stat_bytes[p][k], stat_idle[p][k]);
+            end
+            found++;
+          end
+        if (found == 0)
+          fail("no messages to measure");
+        else begin
+          $display("sparse messages measured: %0d", found);
+          $display("FIGURE sparse_min_re_per_kcycle %0d", best);
+          if (best < MIN_SPARSE_RATE)
+            fail($sformatf("sparse rate %0d below %0d per 1000 cycles", best, MIN_SPARSE_RATE));
+        end
+      end
+      FIG_SHORT: begin
         // each message from its first to its last word
         for (int p = 0; p < PARTS; p++)
           for (int k = 0; k < message_count[p]; k++) begin
@@ -760,15 +835,37 @@ package upp_tb_pkg;
         if (found == 0)
           fail("no messages to measure");
         else begin
-          $display("FIGURE %s %0d",
-                   kind == FIG_SPARSE ? "sparse_min_re_per_kcycle" : "short_section_re_per_kcycle",
-                   best);
-          if (kind == FIG_SPARSE && best < MIN_SPARSE_RATE)
-            fail($sformatf("sparse rate %0d below %0d per 1000 cycles", best, MIN_SPARSE_RATE));
-          if (kind == FIG_SHORT && best < MIN_SHORT_RATE)
+          $display("FIGURE short_section_re_per_kcycle %0d", best);
+          if (best < MIN_SHORT_RATE)
             fail($sformatf("short section rate %0d below %0d per 1000 cycles", best,
                            MIN_SHORT_RATE));
         end
+      end
+      FIG_SINGLE: begin
+        // A message of single-RE 16-bit sections of N PRBs has no cycle without
+        // a word and runs at 16N / (6 + 5N) REs a cycle.
+        for (int p = 0; p < PARTS; p++)
+          for (int k = 0; k < message_count[p]; k++) begin
+            longint prbs;
+            prbs = longint'(stat_prbs[p][k]);
+            found++;
+            if (!stat_single[p][k]) begin
+              fail($sformatf("partition %0d message %0d: not all single-RE 16-bit sections of one length",
+                             p, k));
+              continue;
+            end
+            $display("single-RE message, partition %0d: %0d PRBs x %0d, %0d cycles without a word, %0d REs per 1000 cycles, at least %0d",
+                     p, prbs, stat_res[p][k] / prbs, stat_idle[p][k], spec_rate(p, k),
+                     16000 * prbs / (6 + 5 * prbs));
+            if (stat_idle[p][k] > 0)
+              fail($sformatf("partition %0d message %0d: %0d cycles without a word between its first and last word",
+                             p, k, stat_idle[p][k]));
+            if (stat_res[p][k] * (6 + 5 * prbs) < prbs * (stat_bytes[p][k] + 16 * stat_idle[p][k]))
+              fail($sformatf("partition %0d message %0d: below 16N / (6 + 5N) REs a cycle for N = %0d",
+                             p, k, prbs));
+          end
+        if (found == 0)
+          fail("no messages to measure");
       end
       FIG_LATENCY: begin
         if (latency_count == 0)

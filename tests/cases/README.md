@@ -13,9 +13,11 @@ files in a temporary folder and fails if this folder differs.
 (`+test=NAME`). Each file is read with `$readmemh` as 128-bit words. It holds a
 header, the script that the bench runs (C-plane words, layer-symbols, sync
 points, resets, figures), the expected sections of each partition in the order
-the model serves them, and the bytes of each distinct section. Beamformer data
-is not stored: the bench and the model both compute it from the seed of each
-layer-symbol. A layer-symbol may name one PRB that is sent with up to seven
+the model serves them, and the section bytes. Headers and payloads are stored
+apart, and a payload that is already there, also inside a longer one, is
+stored once, so sections cut from the same PRBs of a layer-symbol share their
+bytes. Beamformer data is not stored: the bench and the model both compute it
+from the seed of each layer-symbol. A layer-symbol may name one PRB that is sent with up to seven
 words after its third; those words, which the partition must discard, carry
 the data of the inverted seed.
 
@@ -23,7 +25,7 @@ the data of the inverted seed.
 |---|---|
 | burst | back-to-back dense layer-symbols, one full-band 14-bit section each; `dense_re_per_kcycle` |
 | peak | the power workload: four full-band sections with reMasks 0x111, 0x222, 0x444, 0x888 |
-| sparse | ten 27-PRB sections of each of 63 kinds (7 word patterns, widths 8 to 16); `sparse_min_re_per_kcycle`, then one 10-PRB section; `short_section_re_per_kcycle` |
+| sparse | one 10-PRB section, `short_section_re_per_kcycle`; sections of 18 to 97 PRBs for 7 word patterns at widths 8 to 16, eight of mixed or of one length to a message and some alone, `sparse_min_re_per_kcycle` (the slowest message, a cycle for every 16 section bytes and every cycle without a word inside the message); single-RE 16-bit sections of 21, 25 and 33 PRBs, eight to a message and alone, with no cycle without a word and at least 16N / (6 + 5N) REs a cycle |
 | latency | descriptors for layer-symbols already full, with the design idle; `first_payload_cycles` |
 | idle | no traffic after reset, for the idle power window |
 | quarter | a quarter of the PRBs written, paced, with sparse sections |
