@@ -136,6 +136,7 @@ UPP_PART_FINAL_INPUTS = $(UPP_PART_STAMPS)/swap.sha \
     common/port_budgets.tcl common/slack_report.tcl)
 UPP_PART_VIEWS_INPUTS = $(UPP_PART_STAMPS)/final.sha \
   $(addprefix $(UPP_PART_ROOT)/, flow/common/abstract_lef.tcl flow/common/timing_view.tcl \
+    flow/common/handoff_sdc.tcl \
     constraints/upp_part_views.sdc constraints/upp_part_func.sdc constraints/upp_part_shift.sdc)
 
 # The ECO runs outside the stock stages, so its settings come in here.
@@ -215,8 +216,16 @@ $(UPP_PART_WORK)/upp_part.v: $(PART_FINAL_GDS)
 $(UPP_PART_WORK)/upp_part_%.spef: $(PART_FINAL_GDS)
 	cp $(UPP_PART_RESULTS)/6_final.spef $@
 
-$(UPP_PART_WORK)/upp_part_%.sdc: $(UPP_PART_ROOT)/constraints/upp_part_%.sdc $(PART_FINAL_GDS)
-	cp $< $@
+# Each mode's SDC with the register that its port budgets count from named, chosen
+# on the final layout at every view corner together
+$(UPP_PART_WORK)/upp_part_%.sdc: $(UPP_PART_ROOT)/constraints/upp_part_%.sdc $(UPP_PART_STAMPS)/views.sha \
+  $(PART_FINAL_GDS) $(UPP_PART_WORK)/flow_vars.sh
+	cd $(UPP_PART_ROOT) && . $(UPP_PART_WORK)/flow_vars.sh && VIEW_CORNERS="$(PART_VIEW_CORNERS)" \
+	  $(foreach corner,$(PART_VIEW_CORNERS),VIEW_LIBS_$(corner)="$${$(UPP_PART_VIEW_LIBS_$(corner))} $${ADDITIONAL_LIBS}") \
+	  VIEW_ODB=$(PART_FINAL_ODB) VIEW_SPEF=$(UPP_PART_RESULTS)/6_final.spef \
+	  VIEW_SDC=constraints/upp_part_$*.sdc VIEW_OUT=$@ \
+	  timeout 900 $(UPP_PART_OPENROAD) -no_init -exit flow/common/handoff_sdc.tcl > $(UPP_PART_LOGS)/7_sdc_$*.log 2>&1; \
+	  status=$$?; grep '^handoff_sdc:' $(UPP_PART_LOGS)/7_sdc_$*.log; exit $$status
 
 part-cts: $(PART_CTS_ODB)
 part-grt: $(PART_GRT_ODB)

@@ -221,8 +221,16 @@ $(TOP_OUT)/upp_top.v: $(TOP_FINAL_GDS)
 $(TOP_OUT)/upp_top_%.spef: $(TOP_FINAL_GDS)
 	cp $(TOP_OUT)/final.spef $@
 
-$(TOP_OUT)/upp_top_%.sdc: constraints/upp_top_%.sdc $(TOP_FINAL_GDS)
-	cp $< $@
+# Each mode's SDC with the register that its port budgets count from named, chosen
+# on the final layout at every view corner together, with the partition's view of
+# each corner
+$(TOP_OUT)/upp_top_%.sdc: constraints/upp_top_%.sdc flow/common/handoff_sdc.tcl $(TOP_FINAL_GDS) $(TOP_VARS_SH) \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(PART_VIEWS)/upp_part_$(corner).lib)
+	. $(TOP_VARS_SH) && VIEW_CORNERS="$(TOP_VIEW_CORNERS)" \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),VIEW_LIBS_$(corner)="$${$(TOP_VIEW_LIBS_$(corner))} $(PART_VIEWS)/upp_part_$(corner).lib") \
+	  VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SPEF=$(TOP_OUT)/final.spef VIEW_SDC=$< VIEW_OUT=$@ \
+	  timeout 1800 openroad -no_init -exit flow/common/handoff_sdc.tcl > $(TOP_LOGS)/7_sdc_$*.log 2>&1; \
+	  status=$$?; grep '^handoff_sdc:' $(TOP_LOGS)/7_sdc_$*.log; exit $$status
 
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
