@@ -115,6 +115,16 @@ utl::info FLW 9601 "$rebuilt nets to route again."
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
+# Clock nets on the default rule
+# The router rips up kept clock nets too where its repairs crowd them, and with the
+# tree's double-spacing rule they then cannot clear the M1 and M2 rails beside their
+# pins: on the fourth layout the ECO's router stalled at 867 violations, 709 of
+# them on clock nets and 625 against the rails. The routed clock wires already
+# meet the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # The router can stop on a pin that lost its access points, often on a net that the
 # repair never touched (DRT-1231); in two ECOs on the second layout it was the same
 # scan pin, with no added cell near it. The stuck cell stays, since every flop has
