@@ -40,15 +40,6 @@ proc eco_groute_spefs {names_file groute_prefix out_prefix} {
   }
 }
 
-# Functional patch for the RTL's pin register and skid enables, which take the
-# cp_valid and eg_ready inputs off clock gate enables (flow/upp_top/eco_patch.tcl).
-# The nets that it rewires count as changed below.
-source $::env(TOP_ROOT)/flow/upp_top/eco_patch.tcl
-eco_patch_pin_copy_gate {u_cp_steer.g_pin_copy\[0\].word_q\[0\]$_DFF_P_} {u_cp_steer.cp_ready$*} cp_valid
-foreach merge {0 1 2 3} {
-  eco_patch_skid_gate $merge
-}
-
 # Global routing as in the route stage (flow/upp_top/eco_global_route.tcl).
 # Without it, the first ECO to reach a final database routed its changed nets
 # around the lower partitions on M2 to M4: a 144 um input net read 59.3 fF and

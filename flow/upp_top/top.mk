@@ -40,7 +40,7 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl 
   $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
 # The ECO times the partitions on these views; in a full build they are PART_VIEWS.
 TOP_ECO_PART_VIEWS ?= $(PART_VIEWS)
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl eco_patch.tcl \
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl \
     eco_global_route.tcl eco_feeds.tcl eco_extract.tcl net_names.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/netlist_edit.tcl flow/common/spef_nets.py \
     flow/common/clock_gates.tcl \
