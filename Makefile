@@ -12,6 +12,7 @@ include flow/upp_part/part.mk
 include flow/upp_top/top.mk
 include flow/common/check_layout.mk
 include flow/common/flat_timing.mk
+include flow/common/scan_enable_timing.mk
 
 .PHONY: all handoff check check-model check-cases bench-part bench-top early model signoff clean \
   mutant-proofs
@@ -48,7 +49,7 @@ $(BUILD)/power/%/power.txt:
 # runs (make -k), and the target fails if any of them fails.
 # Sign-off compares the committed power reports with the built ones, so each
 # level's run comes after its power report.
-SIGNOFF_STEPS = signoff-part signoff-top xcheck layout-check flat-timing scan-sim
+SIGNOFF_STEPS = signoff-part signoff-top xcheck layout-check flat-timing scan-enable-timing scan-sim
 signoff: handoff
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 

@@ -66,6 +66,28 @@ modes apply 5% on-chip variation to cells and wires. These figures come from
      - 2,500, 0 (50% of the period)
      - 2,250, 0 (45%)
 
+Every budget counts from the clock arrival at one register of the top, the
+one whose arrival lies nearest the mean arrival of all the top's registers at
+SS, TT and FF together on the final layout. The hand-off SDC of each mode
+names that register's clock pin on its ``set outside`` line, and every port
+delay there reads ``-clock core_clk -reference_pin $outside`` (``scan_clk`` in
+the shift mode). Read with the top's final netlist and SPEF, the ports are
+then timed against that register's own clock arrival at every corner once
+the clocks are propagated, whether before or after the SDC is read. Sign-off
+takes the register nearest the mean at each corner on its own, which can be
+another one, so a port slack from the views can differ from sign-off's by
+about a picosecond; the log of each SDC's build (``7_sdc_func.log``,
+``7_sdc_shift.log``) gives that difference at each corner. The pin names are
+relative to the level, so at chip level the SDC is read with the top's
+instance as the current instance.
+
+A chip team that times the top from its Liberty views has no such pin. The
+budgets then count from the clock edge at ``clk`` plus the reference
+register's clock arrival, which is the top's whole insertion delay: flat
+timing read the top registers' mean arrival at 878.4 ps at SS and 542.9 ps at
+FF (runs/flat_timing_10.rst). A budget counted from the edge at ``clk`` alone
+is out by that much, and no timer reports it.
+
 ``clk`` is timed as ``core_clk`` at 1,000 ps in the functional mode and as
 ``scan_clk`` at 5,000 ps in the shift mode, with 30 ps of setup and 8 ps of
 hold uncertainty in both. A minimum delay of 0 means that an input may change
@@ -293,13 +315,26 @@ To shift, hold ``rst_n`` at 1 and ``scan_en`` at 1 and clock at up to
 200 MHz. The functional inputs may take any value. A load or an unload takes
 as many cycles as the longest chain (684), and the partition's flush in
 ``make scan-sim`` shifted 1,384 cycles (runs/upp_part_route_2.rst).
-``scan_en`` reaches 6,221 pins through a buffer tree (runs/upp_top_place_2.rst),
-which the flow bounds at 2.5 ns from the clock edge including its 0.5 ns input
-delay, so it must settle within the shift budget of the table above.
+``scan_en`` drives the ``SE`` pin of every scan flop and clock gate through a
+buffer tree at each level. The top's tree ends at its own scan flops and clock
+gates and at the eight partitions' ``scan_en`` pins, and each partition's tree
+reaches all of its own: 8,212 scan flops and 98 clock gates in each partition
+(runs/scan_enable_1.rst).
+
+The flow bounds the path from the port to each of these pins at 2.5 ns from
+the clock edge, including the 0.5 ns input delay at the port, which keeps 0.5
+ns of the shift budget in hand. The bound counts from the top's port into the
+partitions, because the chip drives only that port. ``make
+scan-enable-timing`` judges it on the final extraction at SS, TT and FF: each
+partition alone against its own bound, and the top read flat with every
+partition's netlist and SPEF. It fails where a pin misses the bound, where a
+flop is not a scan flop, or where ``scan_en`` misses the ``SE`` pin of a scan
+flop or clock gate.
 
 Sign-off's shift mode holds ``SE`` at 1 on the scan flops and ``rst_n`` at 1,
 and leaves the clock gates' test enables free. The functional mode holds
-``scan_en`` at 0. Hold in the shift mode misses by the same figures as in the
+``scan_en`` at 0. Neither mode therefore times ``scan_en`` into the scan
+flops' ``SE`` pins, and only ``make scan-enable-timing`` does. Hold in the shift mode misses by the same figures as in the
 functional mode on the second top (runs/upp_top_signoff_2.rst). No capture
 procedure or test patterns have been made. Only the shift has been simulated.
 
@@ -521,7 +556,18 @@ Hand-off views
 ``make`` builds the hand-off views of both levels under ``build/``: GDS, an
 abstract LEF, one Liberty file per corner (SS, TT, FF, each written in an
 OpenROAD session of its own), the final netlist, SPEF and the SDC of each
-mode. The partition's views are also the ones the top is built with. Its
+mode. The SDC of a mode is the one that sign-off reads, with the register
+that the port budgets count from named by its clock pin (see "Ports and
+budgets"), and without the sign-off tool's SDC library, which finds that
+register whenever the constraints are read. ``flow/common/handoff_sdc.tcl``
+makes the choice once, on the level's final database and SPEF with the SS, TT
+and FF libraries loaded, and writes no view when the database has no clock
+tree or no register is found. On the partition's final layout the views name
+``u_bfp.g_mantissa[0].sample_i[8]$_DFF_P_/CLK``, within 0.16 ps of the
+registers' mean arrival of 507.5, 372.5 and 297.8 ps at SS, TT and FF, and
+their port slacks differ from sign-off's by at most 0.22 ps at SS, 0.85 ps at
+TT and 0.19 ps at FF (runs/upp_part_route_4.rst). The partition's views are
+also the ones the top is built with. Its
 Liberty arcs are written from an SDC without a driving cell on the clock
 port, because ``write_timing_model`` would otherwise count that driver into
 every arc. The partition is built with hold budgets at its boundary: an input
@@ -531,6 +577,7 @@ much more clock-to-output than the partition's own paths would. The largest
 input hold arc at FF came down from 237.9 to 187.1 ps with them
 (runs/upp_part_route_2.rst).
 
-The design is not signed off. The top's last complete sign-off is on the
-partition's first views (runs/upp_top_signoff_2.rst), and the open items are
-listed in the README and in ``signoff/pending``.
+The design is not signed off. The partition was laid out again for the
+packer's change (runs/upp_part_route_4.rst) and the top has not yet been laid
+out on it; the README's status and open items and ``signoff/pending`` list
+what stands open.

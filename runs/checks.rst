@@ -94,10 +94,31 @@ fail. The bad inputs were made in scratch copies and are not committed.
      - ``check_layout: FAIL inputs: build/upp_top/final.odb cannot be read``
        and ``check_layout: FAIL clock_gating: cannot be computed: no buffers
        or inverters in CHECK_LIBS``
-   * - line and branch coverage (``tests/coverage/run.py``)
-     - the bar raised to 99.9%; the top's ``run05.dat`` deleted; an extra
-       run cut short at 2,000 cycles; an exclusion that matches nothing
-     - ``FAILED below the bar of 99.9%``, ``coverage: FAIL: upp_top: missing
-       coverage files build/coverage/upp_top/run05.dat``, ``FAILED run13
-       (+test=burst +max_cycles=2000): no BENCH PASS`` and ``exclusion
-       rtl/upp_top.sv | 10-20 matches no point``
+   * - flat timing verdict (``flow/common/flat_timing.tcl`` and ``.mk``)
+     - the top's synthesized netlist with the placed partition, wires
+       estimated and ``FLAT_TOP_SPEF=none``, runs SS func and FF func
+     - ``flat_timing: SS func FAIL setup WNS -7771.8 ps TNS -111562808.4 ps on
+       85457 endpoints (77872 inside partitions, 7585 at the top)``, the hold
+       line and the same at FF, then ``flat_timing: FAIL SS-func FF-func``
+   * - ``scan_en`` bound (``flow/common/scan_enable_timing.tcl`` and
+       ``.mk``)
+     - the partition's final database with the bound cut to 1,000 ps in a
+       copy of its SDC; the top's synthesized netlist before the scan swap; a
+       SPEF cut short
+     - ``FAIL bound missed at 8048 endpoints, worst -725.4 ps at
+       u_compact.u_unit_gate.u_icg/SE``, ``FAIL 6460 flops are not scan
+       flops``, ``FAIL scan_en reaches 792 of 825 clock gates' SE`` and
+       ``FAIL no verdict``
+   * - hand-off SDC (``flow/common/handoff_sdc.tcl``)
+     - the partition's placed database, which has no clock tree
+     - ``core_clk has no clock tree: 8220 of its 8220 registers get it
+       through no buffer``
+   * - single-RE messages and the sparse figure (``tb/upp_tb_pkg.sv``,
+       ``test=sparse``)
+     - the packer before dbdce11 in a copy of the repository, both levels
+     - ``BENCH FAIL cycle 241376 test sparse: partition 0 message 0: 4 cycles
+       without a word between its first and last word`` and ``BENCH FAIL cycle
+       235545 test sparse: sparse rate 2823 below 3000 per 1000 cycles``
+   * - case file format (``tb/upp_tb_pkg.sv``)
+     - a case file of format 2
+     - ``BENCH FAIL: ... has format 2, the bench reads 3``

@@ -23,6 +23,7 @@ flat-timing:
 	export FLOW_HOME=$(FLOW_HOME) && . $(FLAT_VARS) && pids= && \
 	for run in $(FLAT_RUNS); do \
 	  corner=$${run%-*} mode=$${run#*-}; \
+	  rm -f $(FLAT_OUT)/$$run.log; \
 	  case $$corner in SS) libs=$$WC_NLDM_LIB_FILES;; FF) libs=$$BC_NLDM_LIB_FILES;; esac; \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs $$ADDITIONAL_LIBS" \
 	  FLAT_PART_V=$(FLAT_PART_V) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
@@ -30,11 +31,14 @@ flat-timing:
 	  FLAT_SDC=flow/common/flat_timing.sdc FLAT_MODE_SDC=constraints/upp_top_$$mode.sdc \
 	  FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_REFERENCE=$(FLAT_REFERENCE) FLAT_REPORT=$(FLAT_OUT)/$$run.paths \
 	    timeout 3600 sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl \
-	    > $(FLAT_OUT)/$$run.log 2>&1 & pids="$$pids $$!"; \
-	done; failed=0; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for run in $(FLAT_RUNS); do \
-	  grep -q '^flat_timing: .* setup WNS .* hold WNS ' $(FLAT_OUT)/$$run.log || \
-	    { echo "flat_timing: $$run FAIL no result, see $(FLAT_OUT)/$$run.log"; failed=1; }; \
+	    > $(FLAT_OUT)/$$run.log 2>&1 & pids="$$pids $$!:$$run"; \
 	done; \
-	grep -h '^flat_timing:' $(addprefix $(FLAT_OUT)/,$(addsuffix .log,$(FLAT_RUNS))); exit $$failed
+	failed=; \
+	for entry in $$pids; do \
+	  run=$${entry#*:} corner=$${run%-*} mode=$${run#*-}; \
+	  wait $${entry%%:*} && grep -q "^flat_timing: $$corner $$mode PASS$$" $(FLAT_OUT)/$$run.log || failed="$$failed $$run"; \
+	  grep -Eq "^flat_timing: $$corner $$mode (PASS$$|FAIL)" $(FLAT_OUT)/$$run.log || \
+	    echo "flat_timing: $$corner $$mode FAIL no verdict, see $(FLAT_OUT)/$$run.log"; \
+	done; \
+	grep -h '^flat_timing:' $(addprefix $(FLAT_OUT)/,$(addsuffix .log,$(FLAT_RUNS))); \
+	if [ -n "$$failed" ]; then echo "flat_timing: FAIL$$failed"; exit 1; fi

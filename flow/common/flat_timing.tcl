@@ -217,3 +217,22 @@ foreach {check delay} {setup max hold min} {
   }
 }
 puts "$summary (ps)"
+
+# Verdict
+set problems {}
+foreach check {setup hold} {
+  if {![llength $slacks($check,part)] && ![llength $slacks($check,top)]} {
+    lappend problems "no endpoint has a $check slack"
+  } elseif {$count($check,part) + $count($check,top)} {
+    lappend problems [format "%s WNS %.1f ps TNS %.1f ps on %d endpoints (%d inside partitions, %d at the top)" $check \
+      [expr {min($worst($check,part), $worst($check,top))}] [expr {$total($check,part) + $total($check,top)}] \
+      [expr {$count($check,part) + $count($check,top)}] $count($check,part) $count($check,top)]
+  }
+}
+foreach problem $problems {
+  puts "$tag FAIL $problem"
+}
+if {[llength $problems]} {
+  exit 1
+}
+puts "$tag PASS"
