@@ -72,8 +72,8 @@ Power grid
      - a pair every 5.4 um across the whole core; they are the partition's
        supply pins for the top's M7
 
-The partition's static drop at the peak workload is 0.42% on VDD and 0.41% on
-VSS against its share of 0.5% (runs/upp_part_route_2.rst).
+The partition's static drop at the peak workload is 0.40% on VDD and 0.44% on
+VSS against its share of 0.5% (runs/upp_part_route_4.rst).
 
 Scan chains
 ~~~~~~~~~~~

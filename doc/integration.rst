@@ -378,8 +378,8 @@ their drops add:
      - run
    * - partition drop at peak
      - 0.5%
-     - 0.42% VDD, 0.41% VSS
-     - runs/upp_part_route_2.rst
+     - 0.40% VDD, 0.44% VSS
+     - runs/upp_part_route_4.rst
    * - top drop at peak, grid of 1.8 um upper straps and 24 M7 pairs
      - 1.9%
      - 2.02% VDD, 2.00% VSS

@@ -568,10 +568,11 @@ runs on its final layout:
      - peak over burst
      - run
    * - partition
-     - 30.29 mW
-     - 47.11 mW
-     - 1.56
-     - runs/power_2.rst (``make power-report-part``, run 3 with its ECO)
+     - 30.58 mW
+     - 47.55 mW
+     - 1.55
+     - runs/upp_part_route_4.rst (``make power-report-part``, the layout for
+       the packer change)
    * - top
      - 271.0 mW
      - 407.3 mW

@@ -502,3 +502,27 @@ the cause, the fix and the report lines.
      - 
      - 
      - 518,835 drivers annotated
+   * - upp_part_route_4 (the packer change, from an empty build)
+     - signed off, ``--record``
+     - +1.7 ps (sign-off, SS)
+     - 0
+     - +5.9 ps (sign-off, FF)
+     - 0
+     - 0 (drc passes)
+     - 52.98%, 48,486 cells after synthesis
+   * - scan_enable_1 (``scan_en`` bound, partition final and a trial top)
+     - partition final; top at the clock tree, read flat
+     - +775.2 ps (partition, SS); +132.1 ps flat (SS)
+     - 0
+     - 
+     - 
+     - 
+     - 72,156 scan flops and 825 clock gates reached
+   * - interface_figures_1 (probes of the top's RTL for the interface)
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

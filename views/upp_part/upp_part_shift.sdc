@@ -1,5 +1,5 @@
 # upp_part, scan shift mode (ps, fF)
-source /opt/signoff/sdc.tcl
+# Written by flow/common/handoff_sdc.tcl from constraints/upp_part_shift.sdc on the final layout
 
 # Shift clock
 create_clock -name scan_clk -period 5000 [get_ports clk]
@@ -32,8 +32,9 @@ set_load 5 [all_outputs]
 
 # Port budgets, half the shift period on each side of the partition boundary
 set inputs [all_inputs -no_clocks]
-set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 2500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 2500 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Port budgets count from the register nearest the mean arrival of scan_clk at every corner
+set outside [get_pins {u_bfp.g_mantissa[0].sample_i[8]$_DFF_P_/CLK}]
+set_input_delay -clock scan_clk -reference_pin $outside -max 2500 $inputs
+set_input_delay -clock scan_clk -reference_pin $outside -min 0 $inputs
+set_output_delay -clock scan_clk -reference_pin $outside -max 2500 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin $outside -min 0 [all_outputs]
