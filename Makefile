@@ -82,7 +82,7 @@ mutant-proofs:
 
 early: part-place part-placed-views
 	signoff run signoff/upp_part.toml --early $(PART_PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part.early
-	$(MAKE) top-synth PART_VIEWS=$(abspath $(PART_PLACED_VIEWS))
+	$(MAKE) top-synth TOP_IMPL_PART_VIEWS=$(abspath $(PART_PLACED_VIEWS))
 	signoff run signoff/upp_top.toml --early $(TOP_SYNTH_V) -D part_views=$(PART_PLACED_VIEWS) -j $(THREADS) --out $(BUILD)/signoff-ci/upp_top.early
 
 # protocol models, outside CI

@@ -11,6 +11,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(TOP_OUT))/orfs \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+# The stages up to detailed routing read the partition's views named by
+# TOP_IMPL_PART_VIEWS, and the ECO and everything after read PART_VIEWS.
+TOP_ORFS_IMPL = $(TOP_ORFS) PART_VIEWS=$(TOP_IMPL_PART_VIEWS)
+TOP_ORFS_ECO = $(TOP_ORFS) PART_VIEWS=$(PART_VIEWS)
 TOP_RESULTS = $(TOP_OUT)/orfs/results/asap7/upp_top/base
 TOP_LOGS = $(TOP_OUT)/orfs/logs/asap7/upp_top/base
 TOP_SYNTH_V = $(TOP_OUT)/synth.v
@@ -21,12 +25,24 @@ TOP_PLACED_ODB = $(TOP_OUT)/placed.odb
 # hash covers the one before, so a changed hook redoes its stage and every later
 # one whatever the files' dates.
 TOP_STAMPS = $(TOP_OUT)/stamps
+# The partition's views, from its own build (part.mk)
 PART_VIEWS ?= $(abspath build/upp_part)
+# The partition's views that synthesis, the floorplan, placement, the clock tree and
+# the global and detailed routes read. The present layout was built to its detailed
+# route on the committed views of c014f28, whose pins and outline equal the present
+# views'; its ECO and later stages read PART_VIEWS. The rule below writes those
+# views from the repository's history. A partition with other pins or outline needs
+# TOP_IMPL_PART_VIEWS = $(PART_VIEWS) and a new top layout.
+TOP_IMPL_COMMIT = c014f28
+TOP_IMPL_PART_VIEWS ?= $(abspath build/upp_part_views_$(TOP_IMPL_COMMIT))
+$(abspath build/upp_part_views_$(TOP_IMPL_COMMIT))/%:
+	mkdir -p $(@D)
+	git show $(TOP_IMPL_COMMIT):views/upp_part/$* > $@.new && mv $@.new $@
 TOP_HOOKS = $(abspath $(TOP_DIR))
 TOP_RTL_FILES = $(foreach name,upp_pkg upp_clock_gate upp_reset_stage upp_bf_skid upp_cp_steer upp_eg_merge upp_top,$(abspath rtl/$(name).sv))
 TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) \
   $(abspath constraints/upp_top_flow.sdc flow/synth/synth.tcl) $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/top.mk \
-  $(PART_VIEWS)/upp_part.lef $(PART_VIEWS)/upp_part_slow.lib $(PART_VIEWS)/upp_part_fast.lib
+  $(TOP_IMPL_PART_VIEWS)/upp_part.lef $(TOP_IMPL_PART_VIEWS)/upp_part_slow.lib $(TOP_IMPL_PART_VIEWS)/upp_part_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha $(abspath flow/common/scan.tcl flow/common/netlist_edit.tcl) \
   $(addprefix $(TOP_HOOKS)/, floorplan.tcl geometry.tcl outline.tcl pins.tcl pdn.tcl post_pdn.tcl \
     tapcell.tcl regions.tcl scan_swap.tcl bump_pins.tcl)
@@ -38,14 +54,12 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha \
   $(addprefix $(TOP_HOOKS)/, pre_cts.tcl post_cts.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/cts.sha $(abspath flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
   $(addprefix $(TOP_HOOKS)/, pre_global_route.tcl post_global_route.tcl)
-# The ECO times the partitions on these views; in a full build they are PART_VIEWS.
-TOP_ECO_PART_VIEWS ?= $(PART_VIEWS)
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha $(addprefix $(TOP_HOOKS)/, eco.mk eco.tcl eco_clock.tcl eco_ports.tcl \
     eco_global_route.tcl eco_feeds.tcl eco_extract.tcl net_names.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/netlist_edit.tcl flow/common/spef_nets.py \
     flow/common/clock_gates.tcl \
     flow/common/port_budgets.tcl flow/common/slack_report.tcl) \
-  $(TOP_ECO_PART_VIEWS)/upp_part_slow.lib $(TOP_ECO_PART_VIEWS)/upp_part_fast.lib
+  $(PART_VIEWS)/upp_part.lef $(PART_VIEWS)/upp_part_slow.lib $(PART_VIEWS)/upp_part_fast.lib
 # The final stage starts from the ECO's database, or from the routed database with
 # TOP_ECO = 0. The ECO's router reached 0 violations on v6 once it started from the
 # guides (runs/upp_top_eco_2.rst).
@@ -65,13 +79,14 @@ TOP_FINAL_INPUTS = $(TOP_STAMPS)/$(TOP_FINAL_BASE).sha $(addprefix $(TOP_HOOKS)/
 
 define top_hash
 	@mkdir -p $(@D)
-	@{ echo '$(PART_VIEWS) $(NUM_CORES)'; cat $(1); } | sha256sum > $@.new
+	@{ echo '$(TOP_IMPL_PART_VIEWS) $(PART_VIEWS) $(NUM_CORES)'; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "upp_top: $(basename $(@F)) inputs changed"; fi
 endef
 
 .PHONY: top-hash
 # The partition's views come first; from its own build, part.mk makes them.
-$(TOP_STAMPS)/synth.sha: top-hash $(PART_VIEWS)/upp_part.lef $(PART_VIEWS)/upp_part_slow.lib $(PART_VIEWS)/upp_part_fast.lib
+$(TOP_STAMPS)/synth.sha: top-hash $(TOP_IMPL_PART_VIEWS)/upp_part.lef $(TOP_IMPL_PART_VIEWS)/upp_part_slow.lib \
+  $(TOP_IMPL_PART_VIEWS)/upp_part_fast.lib
 	$(call top_hash,$(TOP_SYNTH_INPUTS))
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.sha top-hash
 	$(call top_hash,$(TOP_FLOORPLAN_INPUTS))
@@ -99,18 +114,18 @@ TOP_FINAL_GDS = $(TOP_OUT)/final.gds
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touchup top-final
 
 $(TOP_SYNTH_V): $(TOP_STAMPS)/synth.sha
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+	$(TOP_ORFS_IMPL) clean_synth
+	$(TOP_ORFS_IMPL) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_OUT)/synth.odb
 
 $(TOP_OUT)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(TOP_SYNTH_V)
-	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS_IMPL) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_OUT)/floorplan.odb
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_OUT)/floorplan.sdc
 
 $(TOP_PLACED_ODB): $(TOP_STAMPS)/place.sha $(TOP_OUT)/floorplan.odb
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS_IMPL) do-place
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_OUT)/global.odb
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_OUT)/placed.sdc
@@ -118,16 +133,16 @@ $(TOP_PLACED_ODB): $(TOP_STAMPS)/place.sha $(TOP_OUT)/floorplan.odb
 
 # Clock tree, routing and the final stage with the partition GDS merged
 $(TOP_CTS_ODB): $(TOP_STAMPS)/cts.sha $(TOP_PLACED_ODB)
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS_IMPL) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_ODB)
 
 # Global routing alone first, so that congestion and slack can be judged there
 $(TOP_GRT_ODB): $(TOP_STAMPS)/route.sha $(TOP_CTS_ODB)
-	$(TOP_ORFS) do-grt
+	$(TOP_ORFS_IMPL) do-grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_ODB)
 
 $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_IMPL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTED_ODB)
 
 # ECO on the routed database against its extracted parasitics: the RTL's enable
@@ -138,9 +153,9 @@ $(TOP_ROUTED_ODB): $(TOP_GRT_ODB)
 # The partitions' clock feeds are balanced in the same stage (eco_feeds.tcl).
 include $(TOP_DIR)/eco.mk
 $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco PART_VIEWS=$(TOP_ECO_PART_VIEWS)
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_ECO_ODB)
 
 # Touch-up ECO on the ECO's routed database, timed on its extraction: hold buffers
@@ -152,16 +167,15 @@ $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
 $(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
 	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_5_touchup_in.odb
 	for round in $$(seq 1 $(TOP_TOUCHUP_ROUNDS)); do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_touchup_extract_$$round \
+	  $(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_touchup_extract_$$round \
 	    ECO_EXTRACT_ODB=5_5_touchup_in.odb ECO_EXTRACT_SPEF=5_5_touchup.spef && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_touchup.tcl) RUN_LOG_NAME_STEM=5_5_touchup_$$round \
-	    PART_VIEWS=$(TOP_ECO_PART_VIEWS) TOP_TOUCHUP_ROUND=$$round && \
+	  $(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_touchup.tcl) RUN_LOG_NAME_STEM=5_5_touchup_$$round \
+	    TOP_TOUCHUP_ROUND=$$round && \
 	  cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_5_touchup_in.odb || exit 1; \
 	done
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_swap_extract \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_swap_extract \
 	  ECO_EXTRACT_ODB=5_5_touchup.odb ECO_EXTRACT_SPEF=5_5_swap.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_swap.tcl) RUN_LOG_NAME_STEM=5_5_swap \
-	  PART_VIEWS=$(TOP_ECO_PART_VIEWS)
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_swap.tcl) RUN_LOG_NAME_STEM=5_5_swap
 	cp $(TOP_RESULTS)/5_5_swap.odb $@
 
 define top_final_copies
@@ -173,15 +187,15 @@ endef
 ifeq ($(TOP_ECO),1)
 TOP_FINAL_START = $(if $(filter 1,$(TOP_TOUCHUP)),$(TOP_TOUCHUP_ODB),$(TOP_ECO_ODB))
 $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_FINAL_START)
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_ORFS_ECO) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_FINAL_START) $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report elapsed
+	$(TOP_ORFS_ECO) do-gds
 	$(top_final_copies)
 else
 $(TOP_FINAL_GDS): $(TOP_STAMPS)/final.sha $(TOP_ROUTED_ODB)
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS_ECO) do-finish
+	$(TOP_ORFS_ECO) do-gds
 	$(top_final_copies)
 endif
 
@@ -198,7 +212,7 @@ TOP_VIEW_LIBS_fast    = BC_NLDM_LIB_FILES
 TOP_VARS_SH = $(TOP_OUT)/orfs/objects/asap7/upp_top/base/vars.sh
 
 $(TOP_VARS_SH):
-	$(TOP_ORFS) vars
+	$(TOP_ORFS_ECO) vars
 
 $(TOP_OUT)/upp_top.lef: $(TOP_FINAL_GDS) $(TOP_VARS_SH) flow/common/abstract_lef.tcl
 	. $(TOP_VARS_SH) && VIEW_ODB=$(TOP_FINAL_ODB) VIEW_OUT=$@ \
@@ -262,7 +276,7 @@ top-final: $(TOP_FINAL_GDS)
 TOP_CHECK_SDC = constraints/upp_top_flow.sdc constraints/upp_top_func.sdc constraints/upp_top_shift.sdc
 .PHONY: top-check
 top-check:
-	$(TOP_ORFS) vars
+	$(TOP_ORFS_IMPL) vars
 	. $(TOP_OUT)/orfs/objects/asap7/upp_top/base/vars.sh && pids= && \
 	for sdc in $(TOP_CHECK_SDC); do \
 	  CHECK_ODB=$(TOP_OUT)/placed.odb CHECK_LOGS=$(TOP_LOGS) CHECK_SDC=$$sdc \
