@@ -518,6 +518,14 @@ the cause, the fix and the report lines.
      - 
      - 
      - 72,156 scan flops and 825 clock gates reached
+   * - upp_top_route_5 (the top on the packer change's partition)
+     - ECO routed; touch-up not run
+     - -61.2 ps before the ECO's route (port skew 104.9 ps at SS)
+     - -250.6 ps
+     - +6.0 ps
+     - 0
+     - 0 routing violations
+     - 704,709 um of wire
    * - interface_figures_1 (probes of the top's RTL for the interface)
      - RTL simulation
      - 
