@@ -66,8 +66,35 @@ The re-feed of late leaves (``flow/upp_top/eco_clock.tcl``) looks for an
 earlier clock point only on the nets above a leaf up to the first cell that is
 no buffer, here the clock gate, and found none for the sixteen leaf buffers of
 ``_02588_`` ("No clock point early enough"). So the skid's gated branch is late
-as a whole from the gate down, and the cause, whether the gate's own arrival or
-the depth of the tree under it, has not been read yet.
+as a whole from the gate down.
+
+One path read on the ECO's database with placement-estimated wires (not its
+extraction), at SS, ``report_checks -through`` the clock pin of
+``u_bf_skid3.out_data[126]`` and of ``u_bf_skid2.out_data[126]`` for
+comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - ``u_bf_skid3``
+     - ``u_bf_skid2``
+   * - register tree leaf ahead of the clock gate
+     - ``clkbuf_leaf_6_clk``, 853.0 ps (59.0 fF)
+     - ``clkbuf_leaf_1_clk`` and ``wire4014``, 920.3 ps
+   * - clock gate output (ICGx1)
+     - 1,008.9 ps (155.9 ps from the leaf's output, the wire to the gate included)
+     - 949.0 ps (28.6 ps from ``wire4014``)
+   * - register clock pin, after three buffers
+     - 1,126.2 ps
+     - 1,054.3 ps
+
+So the stage from the leaf to the skid's gate is slow on that database: 156 ps
+against 29 ps for the same gate in the neighbouring skid, whose leaf drives it
+through a repeater; the leaf ahead of ``u_bf_skid3``'s gate carries 59 fF.
+Whether the wire to the gate or the gate's own delay dominates has not been
+read, nor has the path on the extraction. A re-feed that reaches above the
+gate, or a stronger gate, is the likely mend; neither has been tried.
 
 Not run
 -------
