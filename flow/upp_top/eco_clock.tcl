@@ -46,24 +46,34 @@ proc eco_clock_taps {net} {
   return $taps
 }
 
-# Feeds a buffer's input from the nearest clock point above its input net that arrives at
-# least the line's delay ahead of target_ps. The line's buffers stand evenly on the
-# way from that point to the buffer, at most span_um apart and at most max_stages
-# of them, and each is counted at stage_ps plus wire_ps a micron. Returns whether a point served, and the added
-# cells.
-proc eco_refeed_buffer {buffer target_ps master span_um stage_ps wire_ps max_stages prefix} {
+# Feeds a buffer's input, or a clock gate's clock pin, from the nearest clock point
+# above its input net that arrives at least the line's delay ahead of target_ps.
+# The line's buffers stand evenly on the way from that point to the cell, at most
+# span_um apart and at most max_stages of them, and each is counted at stage_ps plus
+# wire_ps a micron. Returns whether a point served, and the added cells.
+# Where taps is given ({x y arrival_ps net} as eco_clock_taps), those points serve
+# in place of the clock path above the cell, but for the cell's own output net.
+proc eco_refeed_buffer {buffer target_ps master span_um stage_ps wire_ps max_stages prefix {taps ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set input_iterm NULL
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} { set input_iterm $iterm }
   }
+  # A clock gate is fed on its clock pin.
+  if {[is_gate_inst $buffer]} { set input_iterm [gate_clock_iterm $buffer] }
   set input_net [sta::find_net [[$input_iterm getNet] getName]]
   lassign [$input_iterm getAvgXY] found bx by
   set best ""
-  foreach tap [eco_clock_taps $input_net] {
+  set output_net ""
+  if {$taps eq ""} {
+    set taps [eco_clock_taps $input_net]
+  } else {
+    set output_net [sta::find_net [[gate_output_net $buffer] getName]]
+  }
+  foreach tap $taps {
     lassign $tap x y arrival net
-    if {$net eq $input_net} { continue }
+    if {$net eq $input_net || $net eq $output_net} { continue }
     set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
     set stages [expr {max(int(ceil($distance / $span_um)) - 1, 0)}]
     set spare [expr {$target_ps - $arrival - $wire_ps * $distance}]
@@ -99,25 +109,15 @@ proc eco_refeed_buffer {buffer target_ps master span_um stage_ps wire_ps max_sta
   return [list 1 $added]
 }
 
-# Late port registers and slow clock pins fed again. A port register more than
-# late_ps after the mean at SS has its leaf buffer fed again for the mean plus
-# aim_ps. Register clock pins over slew_ps at SS get a buffer at the centre of each
-# group of them within gap_um, fed again for their present arrival, or no later
-# than the mean plus aim_ps where the group holds a port register. Returns the
-# added cells.
-proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_ps wire_ps max_stages master_name} {
+# Late port registers' leaves fed again. A port register more than late_ps after
+# the mean at SS (mean in ps; ports and arrivals from eco_port_registers) has its
+# leaf buffer fed again for the mean plus aim_ps, where that leaf drives registers
+# alone; each line's buffers are named prefix_N_M, and taps, where given, serve as
+# in eco_refeed_buffer. Returns the leaves fed and the added cells.
+proc eco_refeed_late_leaves {ports mean arrivals late_ps aim_ps master span_um stage_ps wire_ps max_stages prefix {taps ""}} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  set added {}
   set refed {}
-  lassign [eco_port_registers $held_inputs] ports mean fast_mean arrivals
-  utl::info FLW 9651 [format "Port registers: %d; registers' mean clock arrival %.1f ps at SS and %.1f ps at FF." \
-    [dict size $ports] $mean $fast_mean]
-  set port_cells {}
-  dict for {cell pin} $ports { dict set port_cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1 }
-
-  # Late leaves
+  set added {}
   set leaves {}
   dict for {cell pin} $ports {
     set offset [expr {[dict get $arrivals $pin slow] * 1e12 - $mean}]
@@ -145,12 +145,36 @@ proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_
       continue
     }
     lassign [eco_refeed_buffer $buffer [expr {$mean + $aim_ps - $stage_ps}] $master $span_um \
-      $stage_ps $wire_ps $max_stages eco_clock_late_$count] served cells
+      $stage_ps $wire_ps $max_stages ${prefix}_$count $taps] served cells
     if {!$served} { utl::warn FLW 9653 "No clock point early enough for $name." }
     if {$served} { lappend refed $name }
     lappend added {*}$cells
     incr count
   }
+  return [list $refed $added]
+}
+
+# Late port registers and slow clock pins fed again. A port register more than
+# late_ps after the mean at SS has its leaf buffer fed again for the mean plus
+# aim_ps. Register clock pins over slew_ps at SS get a buffer at the centre of each
+# group of them within gap_um, fed again for their present arrival, or no later
+# than the mean plus aim_ps where the group holds a port register. Returns the
+# added cells.
+proc eco_refeed_clocks {held_inputs late_ps slew_ps aim_ps gap_um span_um stage_ps wire_ps max_stages master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set added {}
+  set refed {}
+  lassign [eco_port_registers $held_inputs] ports mean fast_mean arrivals
+  utl::info FLW 9651 [format "Port registers: %d; registers' mean clock arrival %.1f ps at SS and %.1f ps at FF." \
+    [dict size $ports] $mean $fast_mean]
+  set port_cells {}
+  dict for {cell pin} $ports { dict set port_cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1 }
+
+  # Late leaves
+  lassign [eco_refeed_late_leaves $ports $mean $arrivals $late_ps $aim_ps $master $span_um $stage_ps \
+    $wire_ps $max_stages eco_clock_late] refed added
 
   # Slow clock pins
   set slow {}

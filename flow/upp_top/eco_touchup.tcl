@@ -37,26 +37,6 @@ set block [ord::get_db_block]
 source $::env(TOP_ROOT)/flow/common/eco_nets.tcl
 set pins_before [eco_net_pins $block]
 
-# The clock nets and scan_en keep their cells and wires.
-set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
-set kept {}
-foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
-utl::info FLW 9670 "[dict size $kept] clock and scan enable nets keep their wires."
-# and every buffer and clock gate on them keeps its master, so that those nets
-# keep their pins. The registers on them are not kept: a register set not to be
-# touched stopped hold repair from buffering its data input (RSZ-3009 on the
-# second form's database, runs/upp_top_touchup_2.rst). The scan flops are in
-# DONT_USE_CELLS, so the repairs resize none of them.
-set kept_cells {}
-foreach net $kept_nets {
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-    set inst [$iterm getInst]
-    if {[is_buffer_inst $inst] || [is_gate_inst $inst]} { dict set kept_cells [$inst getName] 1 }
-  }
-}
-utl::info FLW 9678 "[dict size $kept_cells] clock and scan enable buffers and clock gates keep their masters."
-set kept_cells [get_cells [dict keys $kept_cells]]
-
 # Hold buffers on the paths that miss setup at SS come out where the paths through
 # them hold by more than the unpad margin at both corners, a margin that covers the
 # buffer's own delay; hold repair below puts back what hold then needs, where setup
@@ -115,17 +95,100 @@ proc touchup_resized {block before} {
   return $resized
 }
 
-# Clock cells that the repairs leave alone: the port registers' clock leaves are
-# sized towards the mean arrival, and clock gates whose enable misses setup swap to
-# the low threshold voltage (flow/upp_top/port_skew.tcl). Resized buffers are
-# legalised and their nets routed on their own below; swapped cells keep their
-# place and wires.
+# The repairs estimate the nets that they change from placement; without the
+# estimate they read those nets on wire load models, which this platform lacks
+# (EST-0027). The estimate comes after the edits above: the repairs stopped on
+# edits made after it (EST-0104). The nets that the route builds again are timed
+# on the estimate, every other net on the extraction, in one SPEF a corner
+# (flow/common/spef_nets.py).
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+if {$::env(TOP_TOUCHUP_ROUND) > 1} {
+  set_wire_rc -signal -layer $::env(TOP_TOUCHUP_LATER_SIGNAL_LAYER)
+}
+proc touchup_time {names} {
+  set spef $::env(RESULTS_DIR)/5_5_touchup
+  estimate_parasitics -placement -spef_file ${spef}_estimate.spef
+  set file [open ${spef}_merged_nets.txt w]
+  foreach name $names { puts $file $name }
+  close $file
+  foreach corner {slow fast} {
+    exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py ${spef}.spef ${spef}_merged_nets.txt \
+      ${spef}_estimate_$corner.spef ${spef}_$corner.spef
+    read_spef -corner $corner ${spef}_$corner.spef
+  }
+}
+# The nets that the route builds again: the clock nets routed above, those that
+# took a removed buffer's loads, those whose pins changed, and those on a resized
+# cell, whose wires go although their pins are unchanged
+proc touchup_estimated_nets {block rerouted pins_before before} {
+  set changed $rerouted
+  dict for {name pins} [eco_net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend changed $name }
+  }
+  foreach name [touchup_resized $block $before] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend changed [$net getName] }
+    }
+  }
+  return [lsort -unique $changed]
+}
+
+# Clock cells that the repairs leave alone: clock gates whose port registers come
+# late are fed again on their clock pin, the port registers' clock leaves are
+# sized towards the mean arrival and those still late fed again, and clock gates
+# whose enable misses setup swap to the low threshold voltage
+# (flow/upp_top/port_skew.tcl, flow/upp_top/eco_clock.tcl). The added buffers are
+# legalised and their nets routed on their own below, with those of the resized
+# buffers; swapped cells keep their place and wires.
 source $::env(TOP_ROOT)/flow/upp_top/port_skew.tcl
+source $::env(TOP_ROOT)/flow/upp_top/eco_clock.tcl
+# The fed gates and leaves, timed with their lines on estimates, are tuned by
+# whole buffers (flow/upp_top/port_skew.tcl), in rounds. Returns the added buffers
+# as they then stand.
+proc touchup_tune_feeds {fed clock_added} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round <= $::env(TOP_TOUCHUP_FEED_TUNE_ROUNDS)} {incr round} {
+    # The lines' nets are named after their buffers (SPEF reads such a net as a pin).
+    utl::info FLW 9620 "[rename_nets_apart] nets renamed apart from instances of the same name."
+    touchup_time [touchup_estimated_nets $block {} $::pins_before $::before]
+    report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+    if {$round == $::env(TOP_TOUCHUP_FEED_TUNE_ROUNDS) || ![llength $fed]} { break }
+    lassign [tune_feeds $fed $clock_added $::env(TOP_TOUCHUP_GATE_AIM_PS) $::env(TOP_TOUCHUP_GATE_TOLERANCE_PS) \
+      $::env(CTS_CLOCK_BUFFER) $::env(TOP_ECO_CLOCK_STAGE_PS)] tuned trimmed
+    set clock_added [concat [lmap name $clock_added { expr {$name in $trimmed ? [continue] : $name} }] $tuned]
+    if {![llength $tuned] && ![llength $trimmed]} { break }
+  }
+  return $clock_added
+}
+set clock_added {}
 if {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) == 1} {
+  lassign [refeed_late_gates $::env(TOP_TOUCHUP_GATE_LATE_PS) $::env(TOP_TOUCHUP_GATE_AIM_PS) \
+    $::env(CTS_CLOCK_BUFFER) $::env(TOP_ECO_CLOCK_SPAN_UM) $::env(TOP_ECO_CLOCK_STAGE_PS) \
+    $::env(TOP_ECO_CLOCK_WIRE_PS) $::env(TOP_ECO_CLOCK_STAGES)] clock_added gate_lines unloaded
+  set locked [lmap inst $locked { expr {$inst in $unloaded ? [continue] : $inst} }]
+  foreach inst $unloaded {
+    set output [gate_output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  utl::info FLW 9688 "[llength $clock_added] buffers added on the clock gates fed again, [llength $unloaded] buffers left without loads removed."
+  set clock_added [touchup_tune_feeds [dict keys $gate_lines] $clock_added]
   balance_port_skew $::env(TOP_TOUCHUP_LATE_PS) $::env(TOP_TOUCHUP_EARLY_PS) $::env(TOP_TOUCHUP_LATE_LEAF) \
     $::env(TOP_TOUCHUP_LATE_DRIVER) $::env(TOP_TOUCHUP_DRIVER_SLEW_PS) $::env(TOP_TOUCHUP_CLOCK_SLEW_PS) \
     $::env(TOP_TOUCHUP_EARLY_LEVELS)
   report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+  # Port registers still late behind a leaf of the register tree: the leaf is fed
+  # again as the ECO does (flow/upp_top/eco_clock.tcl), from the nearest point of
+  # the ungated tree that is early enough.
+  lassign [eco_port_registers {scan_en}] ports mean fast_mean arrivals
+  lassign [eco_refeed_late_leaves $ports $mean $arrivals $::env(TOP_TOUCHUP_LEAF_LATE_PS) \
+    $::env(TOP_TOUCHUP_GATE_AIM_PS) [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)] \
+    $::env(TOP_ECO_CLOCK_SPAN_UM) $::env(TOP_ECO_CLOCK_STAGE_PS) $::env(TOP_ECO_CLOCK_WIRE_PS) \
+    $::env(TOP_ECO_CLOCK_STAGES) port_skew_leaf [port_skew_ungated_taps clk]] leaves_fed leaf_cells
+  utl::info FLW 9697 "[llength $leaves_fed] leaves of late port registers fed again through [llength $leaf_cells] buffers."
+  lappend clock_added {*}$leaf_cells
+  set clock_added [touchup_tune_feeds [concat [dict keys $gate_lines] $leaves_fed] $clock_added]
 }
 speed_failing_gates
 
@@ -152,7 +215,7 @@ proc touchup_low_guides_um {block names} {
   }
   return [format %.1f [expr {double($total) / $dbu}]]
 }
-# The clock nets on resized clock buffers are routed first, in an incremental
+# The clock nets on resized or added clock buffers are routed first, in an incremental
 # route of their own. In the second form, routed together with the repairs' nets,
 # the two level-4 nets whose drivers were resized came out with 63 and 88 um of
 # M4 (one had run on M6 alone, the other had 81 um of M4 already), and the
@@ -161,7 +224,7 @@ proc touchup_low_guides_um {block names} {
 # touch-up's input, put both on M5 and M6; in the stage, 19 of the 21 inner clock
 # nets so routed stayed on M5 to M7 (runs/upp_top_touchup_3.rst). The buffers
 # stay where this legalises them, and their nets are timed on estimates below.
-set clock_resized [touchup_resized $block $before]
+set clock_resized [concat [touchup_resized $block $before] $clock_added]
 set clock_routed {}
 if {[llength $clock_resized]} {
   set_placement_padding -instances [get_cells $clock_resized] -left $::env(TOP_ECO_PADDING_SITES) \
@@ -178,12 +241,33 @@ if {[llength $clock_resized]} {
   }
   set clock_routed [lsort -unique $clock_routed]
   set rebuilt [eco_drop_changed_wires $block $pins_before $clock_resized {} {}]
-  utl::info FLW 9694 "[llength $clock_resized] resized clock buffers legalised, $rebuilt nets routed on their own."
+  utl::info FLW 9694 "[llength $clock_resized] resized or added clock buffers legalised, $rebuilt nets routed on their own."
   global_route -end_incremental -allow_congestion
   utl::info FLW 9695 "Their guides run [touchup_low_guides_um $block $clock_routed] um under $::env(TOP_MIN_CLOCK_ROUTING_LAYER)."
   eco_start_global_route
   foreach name $clock_resized { dict set before $name [[[$block findInst $name] getMaster] getName] }
 }
+# The clock nets and scan_en keep their cells and wires from here on, with the
+# pins that they now have.
+set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
+set kept {}
+foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
+utl::info FLW 9670 "[dict size $kept] clock and scan enable nets keep their wires."
+# and every buffer and clock gate on them keeps its master, so that those nets
+# keep their pins. The registers on them are not kept: a register set not to be
+# touched stopped hold repair from buffering its data input (RSZ-3009 on the
+# second form's database, runs/upp_top_touchup_2.rst). The scan flops are in
+# DONT_USE_CELLS, so the repairs resize none of them.
+set kept_cells {}
+foreach net $kept_nets {
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer_inst $inst] || [is_gate_inst $inst]} { dict set kept_cells [$inst getName] 1 }
+  }
+}
+utl::info FLW 9678 "[dict size $kept_cells] clock and scan enable buffers and clock gates keep their masters."
+set kept_cells [get_cells [dict keys $kept_cells]]
+set kept_pins [eco_net_pins $block]
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells
 set_dont_use $::env(DONT_USE_CELLS)
@@ -223,44 +307,6 @@ foreach name $unpadded {
 }
 utl::info FLW 9676 "$removed hold buffers removed."
 
-# The repairs estimate the nets that they change from placement; without the
-# estimate they read those nets on wire load models, which this platform lacks
-# (EST-0027). The estimate comes after the edits above: the repairs stopped on
-# edits made after it (EST-0104). The nets that the route builds again are timed
-# on the estimate, every other net on the extraction, in one SPEF a corner
-# (flow/common/spef_nets.py).
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-if {$::env(TOP_TOUCHUP_ROUND) > 1} {
-  set_wire_rc -signal -layer $::env(TOP_TOUCHUP_LATER_SIGNAL_LAYER)
-}
-proc touchup_time {names} {
-  set spef $::env(RESULTS_DIR)/5_5_touchup
-  estimate_parasitics -placement -spef_file ${spef}_estimate.spef
-  set file [open ${spef}_merged_nets.txt w]
-  foreach name $names { puts $file $name }
-  close $file
-  foreach corner {slow fast} {
-    exec python3 $::env(TOP_ROOT)/flow/common/spef_nets.py ${spef}.spef ${spef}_merged_nets.txt \
-      ${spef}_estimate_$corner.spef ${spef}_$corner.spef
-    read_spef -corner $corner ${spef}_$corner.spef
-  }
-}
-# The nets that the route builds again: the clock nets routed above, those that
-# took a removed buffer's loads, those whose pins changed, and those on a resized
-# cell, whose wires go although their pins are unchanged
-proc touchup_estimated_nets {block rerouted pins_before before} {
-  set changed $rerouted
-  dict for {name pins} [eco_net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend changed $name }
-  }
-  foreach name [touchup_resized $block $before] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend changed [$net getName] }
-    }
-  }
-  return [lsort -unique $changed]
-}
 set changed [touchup_estimated_nets $block [concat [dict keys $merged] $clock_routed] $pins_before $before]
 touchup_time $changed
 utl::info FLW 9679 "[llength $changed] nets on estimates before the repairs, every other net on the extraction."
@@ -322,7 +368,7 @@ if {[info exists ::env(TOP_TOUCHUP_REPAIR_ONLY)]} {
 
 # Wires of the nets whose pins changed, or whose cells were resized, are rebuilt;
 # every other wire stays.
-set rebuilt [eco_drop_changed_wires $block $pins_before $resized $kept $pins_before]
+set rebuilt [eco_drop_changed_wires $block $pins_before $resized $kept $kept_pins]
 utl::info FLW 9675 "$rebuilt nets to route again."
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_congestion.rpt

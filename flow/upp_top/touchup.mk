@@ -45,6 +45,26 @@ export TOP_TOUCHUP_PASSES = 2
 # database a probe of these settings read 47.3 and -30.7 ps at SS for the latest
 # and earliest port registers, from 63.7 and -51.7 ps, and 39.1 ps at FF.
 export TOP_TOUCHUP_PORT_SKEW = 1
+# A clock gate whose port registers stand later than the mean by more than
+# TOP_TOUCHUP_GATE_LATE_PS on average at SS is fed again on its clock pin, for that
+# average less TOP_TOUCHUP_GATE_AIM_PS earlier, through a line of the ECO's clock
+# buffers from the nearest point of the clock path above it (TOP_ECO_CLOCK_* in
+# eco.mk). On the ECO's database of the packer change, the 142 registers behind
+# u_bf_skid3's output gate stood 89.5 to 94.0 ps late, and the 260 behind one gate
+# of u_cp_steer 35.0 to 68.0 ps (runs/upp_top_touchup_4.rst). Where the fed gate's
+# port registers then stand further than TOP_TOUCHUP_GATE_TOLERANCE_PS from that aim,
+# it gets buffers at its clock pin (early) or its line loses some (late), as do
+# the leaves fed below. Before the leaves below.
+export TOP_TOUCHUP_GATE_LATE_PS = 30
+export TOP_TOUCHUP_GATE_AIM_PS = 0
+export TOP_TOUCHUP_GATE_TOLERANCE_PS = 15
+# A port register still later than the mean by TOP_TOUCHUP_LEAF_LATE_PS at SS after
+# the sizing below has its leaf fed again as the ECO does, for the mean plus
+# TOP_TOUCHUP_GATE_AIM_PS. With the gate fed and the leaves sized, the first try
+# read 28 port registers over 50 ps at SS, to 64.0 ps (runs/upp_top_touchup_4.rst).
+export TOP_TOUCHUP_LEAF_LATE_PS = 45
+# Rounds of tuning of the fed gates and leaves, each timed on estimates
+export TOP_TOUCHUP_FEED_TUNE_ROUNDS = 2
 # A port register later than the mean by this much at SS has its leaf buffer
 # replaced by TOP_TOUCHUP_LATE_LEAF, which loads the level-4 net less (on that
 # probe BUFx6f read 53.4 ps alone, BUFx4f 55.7, BUFx8 64.0 and BUFx10 60.5), unless
