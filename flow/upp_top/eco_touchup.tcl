@@ -161,6 +161,28 @@ proc touchup_tune_feeds {fed clock_added} {
   }
   return $clock_added
 }
+# Port registers still late behind a leaf of the register tree: the leaf is fed
+# again as the ECO does (flow/upp_top/eco_clock.tcl), from the nearest point of
+# the ungated tree that is early enough, with lines named prefix_N_M; the fed
+# leaves and the gates named are then tuned. Leaves whose port registers then
+# stand early get buffers at their input, by the same tuning. Returns the added
+# buffers as they then stand.
+proc touchup_leaf_feeds {gates clock_added prefix} {
+  lassign [eco_port_registers {scan_en}] ports mean fast_mean arrivals
+  lassign [eco_refeed_late_leaves $ports $mean $arrivals $::env(TOP_TOUCHUP_LEAF_LATE_PS) \
+    $::env(TOP_TOUCHUP_GATE_AIM_PS) [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)] \
+    $::env(TOP_ECO_CLOCK_SPAN_UM) $::env(TOP_ECO_CLOCK_STAGE_PS) $::env(TOP_ECO_CLOCK_WIRE_PS) \
+    $::env(TOP_ECO_CLOCK_STAGES) $prefix [port_skew_ungated_taps clk]] leaves_fed leaf_cells
+  utl::info FLW 9697 "[llength $leaves_fed] leaves of late port registers fed again through [llength $leaf_cells] buffers."
+  lappend clock_added {*}$leaf_cells
+  set clock_added [touchup_tune_feeds [concat $gates $leaves_fed] $clock_added]
+  set early_leaves [port_skew_early_leaves $::env(TOP_TOUCHUP_LEAF_LATE_PS)]
+  utl::info FLW 9698 "[llength $early_leaves] leaves of early port registers: $early_leaves"
+  if {[llength $early_leaves]} {
+    set clock_added [touchup_tune_feeds $early_leaves $clock_added]
+  }
+  return $clock_added
+}
 set clock_added {}
 if {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) == 1} {
   lassign [refeed_late_gates $::env(TOP_TOUCHUP_GATE_LATE_PS) $::env(TOP_TOUCHUP_GATE_AIM_PS) \
@@ -178,17 +200,10 @@ if {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) == 1} {
     $::env(TOP_TOUCHUP_LATE_DRIVER) $::env(TOP_TOUCHUP_DRIVER_SLEW_PS) $::env(TOP_TOUCHUP_CLOCK_SLEW_PS) \
     $::env(TOP_TOUCHUP_EARLY_LEVELS)
   report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
-  # Port registers still late behind a leaf of the register tree: the leaf is fed
-  # again as the ECO does (flow/upp_top/eco_clock.tcl), from the nearest point of
-  # the ungated tree that is early enough.
-  lassign [eco_port_registers {scan_en}] ports mean fast_mean arrivals
-  lassign [eco_refeed_late_leaves $ports $mean $arrivals $::env(TOP_TOUCHUP_LEAF_LATE_PS) \
-    $::env(TOP_TOUCHUP_GATE_AIM_PS) [[ord::get_db] findMaster $::env(CTS_CLOCK_BUFFER)] \
-    $::env(TOP_ECO_CLOCK_SPAN_UM) $::env(TOP_ECO_CLOCK_STAGE_PS) $::env(TOP_ECO_CLOCK_WIRE_PS) \
-    $::env(TOP_ECO_CLOCK_STAGES) port_skew_leaf [port_skew_ungated_taps clk]] leaves_fed leaf_cells
-  utl::info FLW 9697 "[llength $leaves_fed] leaves of late port registers fed again through [llength $leaf_cells] buffers."
-  lappend clock_added {*}$leaf_cells
-  set clock_added [touchup_tune_feeds [concat [dict keys $gate_lines] $leaves_fed] $clock_added]
+  set clock_added [touchup_leaf_feeds [dict keys $gate_lines] $clock_added port_skew_leaf]
+} elseif {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_LATER_LEAF_FEEDS)} {
+  report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
+  set clock_added [touchup_leaf_feeds {} $clock_added port_skew_leaf_r$::env(TOP_TOUCHUP_ROUND)]
 }
 speed_failing_gates
 
@@ -376,9 +391,9 @@ if {[llength $clock_routed]} {
   utl::info FLW 9696 "The clock nets routed on their own: guides [touchup_low_guides_um $block $clock_routed] um under $::env(TOP_MIN_CLOCK_ROUTING_LAYER)."
 }
 
-source $::env(TOP_ROOT)/flow/common/eco_route.tcl
-route_eco $added $kept $::env(REPORTS_DIR)/5_5_touchup_$::env(TOP_TOUCHUP_ROUND)_drc.rpt $::env(TOP_ECO_CLEAR_UM) $::env(TOP_ECO_CLEAR_PINS) 0
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(RESULTS_DIR)/5_5_touchup.odb
+# The detailed route runs in sessions of its own (flow/upp_top/eco_touchup_route.tcl),
+# from this database and the names of the cells added here.
+set file [open $::env(RESULTS_DIR)/5_5_touchup_added.txt w]
+foreach name $added { puts $file $name }
+close $file
+write_db $::env(RESULTS_DIR)/5_5_touchup_preroute.odb

@@ -374,3 +374,18 @@ proc port_skew_ungated_taps {clock_port} {
   }
   return $taps
 }
+
+# The leaves (buffers) that clock a port register standing more than early_ps
+# before the mean at SS, by name. After the feeds above, the earliest port
+# registers of the ECO's database, on ungated leaves (44.8 ps before the mean on
+# its extraction), read 54.7 ps early (runs/upp_top_touchup_4.rst).
+proc port_skew_early_leaves {early_ps} {
+  set leaves {}
+  dict for {pin offset} [port_skew_offsets] {
+    if {$offset >= -$early_ps} { continue }
+    set leaf [port_skew_driver $pin]
+    if {$leaf eq "" || ![port_skew_is_buffer $leaf]} { continue }
+    dict set leaves [get_full_name $leaf] 1
+  }
+  return [dict keys $leaves]
+}

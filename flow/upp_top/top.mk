@@ -67,7 +67,7 @@ TOP_ECO ?= 1
 # The touch-up ECO repairs what the ECO left, on the ECO's routed database and its
 # own extraction (flow/upp_top/eco_touchup.tcl, settings in touchup.mk).
 include $(TOP_DIR)/touchup.mk
-TOP_TOUCHUP_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, touchup.mk eco_touchup.tcl eco_extract.tcl \
+TOP_TOUCHUP_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, touchup.mk eco_touchup.tcl eco_touchup_route.tcl eco_extract.tcl \
     net_names.tcl eco_global_route.tcl port_skew.tcl eco_swap.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl \
     flow/common/slack_report.tcl \
@@ -170,7 +170,13 @@ $(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
 	  $(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_touchup_extract_$$round \
 	    ECO_EXTRACT_ODB=5_5_touchup_in.odb ECO_EXTRACT_SPEF=5_5_touchup.spef && \
 	  $(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_touchup.tcl) RUN_LOG_NAME_STEM=5_5_touchup_$$round \
-	    TOP_TOUCHUP_ROUND=$$round && \
+	    TOP_TOUCHUP_ROUND=$$round || exit 1; \
+	  rm -f $(TOP_RESULTS)/5_5_touchup_stuck.txt; \
+	  for attempt in 1 2 3 4; do \
+	    $(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_touchup_route.tcl) \
+	      RUN_LOG_NAME_STEM=5_5_touchup_route_$${round}_$$attempt TOP_TOUCHUP_ROUND=$$round && break; \
+	    if [ $$attempt = 4 ] || ! [ -s $(TOP_RESULTS)/5_5_touchup_stuck.txt ]; then exit 1; fi; \
+	  done; \
 	  cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_5_touchup_in.odb || exit 1; \
 	done
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_swap_extract \

@@ -60,9 +60,15 @@ export TOP_TOUCHUP_GATE_AIM_PS = 0
 export TOP_TOUCHUP_GATE_TOLERANCE_PS = 15
 # A port register still later than the mean by TOP_TOUCHUP_LEAF_LATE_PS at SS after
 # the sizing below has its leaf fed again as the ECO does, for the mean plus
-# TOP_TOUCHUP_GATE_AIM_PS. With the gate fed and the leaves sized, the first try
-# read 28 port registers over 50 ps at SS, to 64.0 ps (runs/upp_top_touchup_4.rst).
-export TOP_TOUCHUP_LEAF_LATE_PS = 45
+# TOP_TOUCHUP_GATE_AIM_PS; one still earlier by as much has its leaf tuned as the
+# fed cells are. With the gate fed and the leaves sized, the first try
+# read 28 port registers over 50 ps at SS, to 64.0 ps; with 45 ps here, leaves fed
+# and tuned, three read 51.1 ps late (runs/upp_top_touchup_4.rst).
+export TOP_TOUCHUP_LEAF_LATE_PS = 40
+# 1: later rounds feed and tune leaves too (not gates), on the extraction of the
+# round before: the first round's repairs left three port registers up to 52.0 ps
+# late at SS on its own timing (runs/upp_top_touchup_4.rst).
+export TOP_TOUCHUP_LATER_LEAF_FEEDS = 1
 # Rounds of tuning of the fed gates and leaves, each timed on estimates
 export TOP_TOUCHUP_FEED_TUNE_ROUNDS = 2
 # A port register later than the mean by this much at SS has its leaf buffer
