@@ -526,6 +526,25 @@ the cause, the fix and the report lines.
      - 0
      - 0 routing violations
      - 704,709 um of wire
+   * - upp_top_touchup_4, round 1 (clock gates and leaves fed again and tuned
+       for port skew) on the route_5 ECO's database
+     - routed; figures on its own extraction, as round 2 read them
+     - -6.3 ps (flow before routing +2.3 ps)
+     - -6.3 ps
+     - -9.8 ps (flow before routing -1.9 ps)
+     - 
+     - 0 (router, 7 passes, 76 minutes, after a session stopped on DRT-1231)
+     - 705,449 um; 651 cells added; port skew 49.2 ps SS, 36.1 ps FF, none
+       over (94.0 and 66.2 ps on the ECO's extraction)
+   * - upp_top_touchup_4, round 2 (leaves fed again from 40 ps late)
+     - routed; figures on its own extraction, as the swaps read them
+     - +2.5 ps (flow before routing +8.0 ps)
+     - 0
+     - -5.5 ps FF, -0.7 ps SS (flow before routing -2.9 ps)
+     - 
+     - 0 (router, 4 passes, 69 minutes)
+     - 705,956 um; 470 cells added, 52 feed buffers; port skew 45.4 ps SS,
+       32.6 ps FF, none over
    * - interface_figures_1 (probes of the top's RTL for the interface)
      - RTL simulation
      - 

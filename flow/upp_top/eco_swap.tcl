@@ -77,6 +77,9 @@ set endpoints [lmap path [find_timing_paths -path_delay max -slack_max $::env(TO
 utl::info FLW 9697 "[llength $endpoints] endpoints under $::env(TOP_SWAP_SETUP_PS) ps of setup slack."
 set swapped {}
 foreach endpoint $endpoints {
+  # An output port (scan_out[78] after the touch-up on the packer change's
+  # partition) has no register to swap for.
+  if {[get_pins -quiet $endpoint] eq ""} { continue }
   set register [get_cells -of_objects [get_pins $endpoint]]
   set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
   if {$clock_pin eq ""} { continue }

@@ -355,7 +355,7 @@ proc port_skew_unloaded_above {net} {
 # after the mean at SS, and no point above their leaves is early enough for a
 # line of buffers, while the ungated net that feeds u_eg_merge3's data clock gate
 # ends beside them, its gate's tree arriving 688 ps at SS against their leaves'
-# 917 to 927 ps (runs/upp_top_touchup_4.rst).
+# 913 to 927 ps (runs/upp_top_touchup_4.rst).
 proc port_skew_ungated_taps {clock_port} {
   set block [ord::get_db_block]
   set taps {}
