@@ -272,9 +272,21 @@ On that extraction the worst setup endpoint is ``scan_out[78]`` (+2.54 ps at
 SS), and hold misses at ``u_bf_skid6.in_ready`` (-0.67 ps at SS) and
 ``u_cp_steer.credit_q[9]`` (-5.47 ps at FF).
 
+Final stage
+-----------
+
+``make top-final NUM_CORES=8`` then wrote the final database, GDS and SPEF
+from the touch-up's database; its report reads the same figures:
+
+.. code-block:: text
+
+    worst slack max 2.54
+    worst slack min -5.47
+    [INFO FLW-9540] Port skew at slow: worst 45.4 ps (u_eg_merge3.part_ready[1]$_SDFF_PN0_), 0 of 3905 port registers over 50 ps.
+    [INFO FLW-9540] Port skew at fast: worst 32.6 ps (u_eg_merge1.eg_sop[1]$_SDFFE_PN0P_), 0 of 3905 port registers over 50 ps.
+
 Not run
 -------
 
-The final stage, the hand-off views, the power report, sign-off, flat timing,
-scan-enable timing, layout check and scan simulation have not run on this
-top.
+The hand-off views, the power report, sign-off, flat timing, scan-enable
+timing, layout check and scan simulation have not run on this top.
