@@ -304,8 +304,11 @@ Where requests meet
    * - a descriptor and the reclaim or expiry of its half in one cycle
      - the descriptor counts as queued from the cycle after it is accepted,
        so the half is reclaimed or freed and the descriptor is not served
-       from it. At the top's ports, a descriptor transferred in the same cycle
-       as the first word whose claim takes its half, or earlier, is served
-       from it. One transferred a cycle or more after that word is not, when
-       the word claims the half without waiting
-       (runs/interface_figures_1.rst)
+       from it. At the top's ports, a descriptor transferred two or more
+       cycles before the first word whose claim takes its half is served from
+       it, and one transferred a cycle or more after that word is not, when
+       the word claims the half without waiting. In the cycle before that word
+       and in its own cycle the outcome is free: the grid trusts a full half
+       only from its second full cycle, so a word right behind the half's last
+       word claims it later than one that finds the half full for some time
+       (runs/interface_figures_1.rst measured the first of these)

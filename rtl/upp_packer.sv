@@ -9,8 +9,8 @@
 // chunks bring more bits than the words take out, it fills up to 240 bits, and a short
 // beat at a section end (40 bits for one 16-bit RE) then finds a word's worth held and
 // leaves no cycle without a word. The accumulator takes at most one chunk a cycle, so
-// where the chunks bring barely more than 128 bits a cycle (one 13-bit RE per PRB:
-// 136-bit beats and a 34-bit last beat) it holds too few bits for a short beat, and a
+// where the beats bring at most a word a cycle (two REs per PRB at 13 or 14 bits:
+// 8-byte blocks and 128-bit beats) it holds too few bits for a short beat, and a
 // cycle inside a message can still pass without a word; the chunk supply then bounds
 // the rate.
 // At a message end the last bits are sent zero-padded while the next message's first

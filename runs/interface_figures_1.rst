@@ -203,6 +203,12 @@ Not checked
 - The race offset was measured with U's first word claiming the half as soon
   as it reached the writer. A claiming word that waits behind a stalled first
   word takes the half later, and we did not probe that case.
+- U's first word followed right behind the last word of the layer-symbol whose
+  half it took. The grid trusts a full half only from its second full cycle
+  (``half_settled`` in ``upp_grid``), so a first word that finds the half full
+  for some time claims it sooner, and the offset differs; these probes did not
+  cover that order, and the interface document gives the bound that holds in
+  both.
 - The ``probe_late_groups`` runs end in ``BENCH FAIL`` from the bench's
   20-cycle check, as expected for that stimulus. Every other probe run ends in
   ``BENCH PASS``.
