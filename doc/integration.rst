@@ -84,8 +84,8 @@ instance as the current instance.
 A chip team that times the top from its Liberty views has no such pin. The
 budgets then count from the clock edge at ``clk`` plus the reference
 register's clock arrival, which is the top's whole insertion delay: flat
-timing read the top registers' mean arrival at 878.4 ps at SS and 542.9 ps at
-FF (runs/flat_timing_10.rst). A budget counted from the edge at ``clk`` alone
+timing read the top registers' mean arrival at 890.0 ps at SS and 549.2 ps at
+FF (runs/flat_timing_11.rst). A budget counted from the edge at ``clk`` alone
 is out by that much, and no timer reports it.
 
 ``clk`` is timed as ``core_clk`` at 1,000 ps in the functional mode and as
@@ -115,21 +115,15 @@ estimate on the tree database.
      - 851.7 ps
      - runs/upp_top_grt_5.rst
    * - top, ``max_clock_tree_path`` / ``min_clock_tree_path`` of ``clk`` for
-       a rising edge in its own Liberty views at SS, TT and FF (the touch-up
-       ECO's final database in its third form on the seventh attempt, whose
-       feed balance delays the spine by three stages; the touch-up sizes only
-       leaves of port registers, the buffers above them and two clock gates,
-       and swaps one delay buffer to RVT)
-     - 428.9 / 729.5, 337.3 / 554.5, 284.5 / 455.2 ps (second form: 429.1 /
-       729.4, 337.4 / 554.4, 284.6 / 455.2 ps; sixth attempt: 403.2 / 658.3,
-       317.6 / 501.7, 269.0 / 411.9 ps); the maximum reads below the minimum,
-       which has not been explained, so neither figure should be used as the
-       top's insertion delay yet
-     - views/upp_top (runs/upp_top_touchup_3.rst, runs/upp_top_eco_5.rst)
+       a rising edge in its own Liberty views at SS, TT and FF
+     - 453.7 / 754.6, 350.5 / 575.3, 291.8 / 474.6 ps; the maximum reads
+       below the minimum, which has not been explained, so neither figure
+       should be used as the top's insertion delay yet
+     - views/upp_top (runs/upp_top_touchup_5.rst)
    * - top, clock arrival at SS and FF in flat timing: top registers' mean,
        and the partitions' clock pins' mean
-     - 878.4 and 470.9 ps at SS; 542.9 and 301.0 ps at FF
-     - runs/flat_timing_10.rst
+     - 890.0 and 473.4 ps at SS; 549.2 and 302.2 ps at FF
+     - runs/flat_timing_11.rst
    * - top, port skew at SS, TT and FF (limit 50 ps, the touch-up ECO's
        final database in its third form, on the signed-off partition's views)
      - 49.1, 43.8 and 41.4 ps, with none of 3,902 port registers over
@@ -142,8 +136,8 @@ estimate on the tree database.
 A partition's registers are clocked its insertion delay after its own clock
 pin, which its Liberty views give as ``max_clock_tree_path`` (the latest
 register) and ``min_clock_tree_path`` (the earliest), for a rising and a
-falling edge at the pin. The signed-off partition (run 3 with its ECO,
-runs/upp_part_eco_4.rst; views/upp_part):
+falling edge at the pin. The signed-off partition (runs/upp_part_route_4.rst;
+views/upp_part):
 
 .. list-table::
    :header-rows: 1
@@ -152,17 +146,14 @@ runs/upp_part_eco_4.rst; views/upp_part):
      - max_clock_tree_path, rise / fall
      - min_clock_tree_path, rise / fall
    * - SS
-     - 512.4 / 571.8 ps
-     - 445.0 / 492.5 ps
+     - 531.3 / 595.3 ps
+     - 437.4 / 491.0 ps
    * - TT
-     - 386.3 / 413.6 ps
-     - 334.6 / 356.8 ps
+     - 396.4 / 426.8 ps
+     - 328.7 / 354.1 ps
    * - FF
-     - 314.4 / 327.3 ps
-     - 269.6 / 279.2 ps
-
-Run 2's slow and fast views gave 558.6 ps and 340.3 ps
-(runs/upp_part_route_2.rst).
+     - 320.4 / 334.8 ps
+     - 266.5 / 276.4 ps
 
 A partition's port paths meet spine registers, so its clock pin must be
 reached about that much earlier than the spine registers. The tree builder
@@ -222,16 +213,11 @@ came 25 to 50 ps later on the global routes than the tree step planned
 M5 to M7, 28 to 38 ps later (runs/upp_top_cts_5.rst). On v6's routed wires
 the first pair came about 64 ps late at FF. The ECO on the routed database
 therefore balances the feeds again on the extraction
-(``flow/upp_top/eco_feeds.tcl``): three stacked BUFx12 stages behind the
-spine's first buffer, and three, one and one beside the pins of the second,
-third and fourth pair, so that the first pair moves three stages earlier
-against the spine, the third and fourth two and the second none. On the
-seventh ECO attempt's final database flat timing reads 3 hold misses at FF
-inside the partitions, against 1,189 before (runs/upp_top_eco_5.rst,
-runs/flat_timing_7.rst), 3 after the touch-up ECO's first form, worst -9.2 ps
-(runs/flat_timing_8.rst), 2 after its second form, worst -10.4 ps
-(runs/flat_timing_9.rst), and the same 2 after its third form, worst -10.3 ps
-(runs/flat_timing_10.rst).
+(``flow/upp_top/eco_feeds.tcl``), moving each pair earlier against the spine
+by whole BUFx12 stages: on the present top, ``u_part0`` and ``u_part1`` by
+four, ``u_part2`` and ``u_part3`` by two, and the other two pairs by three
+(runs/upp_top_route_5.rst). On the final database flat timing meets hold at
+SS and FF at the top and inside the partitions (runs/flat_timing_11.rst).
 
 Reset
 -----
@@ -292,15 +278,15 @@ runs through chain ``k`` of ``u_part(p)`` and nothing else, and chains 96 to
    * - chains
      - flops each
      - run
-   * - 0 to 95, partitions (run 2)
-     - 683 or 684
-     - runs/upp_part_route_2.rst (``make scan-sim-part``)
+   * - 0 to 95, partitions
+     - 684 or 685
+     - runs/upp_part_route_4.rst (``make scan-sim-part``)
    * - 96 to 105, top
-     - 646 or 647, the top's 6,466 flops cut into ten
-     - runs/upp_top_grt_6.rst
-   * - all 106 (second top)
-     - 71,812 scan flops in all
-     - runs/upp_top_signoff_2.rst (``make scan-sim-top``)
+     - 646, the top's 6,460 flops cut into ten
+     - runs/upp_top_touchup_5.rst (``make scan-sim-top``)
+   * - all 106
+     - 72,156 scan flops in all
+     - runs/upp_top_touchup_5.rst (``make scan-sim-top``)
 
 Inside a partition each chain covers a horizontal band of flops and ends at
 the east end of the band's southern row, near the scan ports at the east end
@@ -313,13 +299,14 @@ along it, and ``make scan-sim`` prints it for every chain from the netlist.
 
 To shift, hold ``rst_n`` at 1 and ``scan_en`` at 1 and clock at up to
 200 MHz. The functional inputs may take any value. A load or an unload takes
-as many cycles as the longest chain (684), and the partition's flush in
-``make scan-sim`` shifted 1,384 cycles (runs/upp_part_route_2.rst).
+as many cycles as the longest chain (685), and the flush in ``make
+scan-sim`` shifted 1,386 cycles at each level (runs/upp_part_route_4.rst,
+runs/upp_top_touchup_5.rst).
 ``scan_en`` drives the ``SE`` pin of every scan flop and clock gate through a
 buffer tree at each level. The top's tree ends at its own scan flops and clock
 gates and at the eight partitions' ``scan_en`` pins, and each partition's tree
 reaches all of its own: 8,212 scan flops and 98 clock gates in each partition
-(runs/scan_enable_1.rst).
+(runs/scan_enable_2.rst).
 
 The flow bounds the path from the port to each of these pins at 2.5 ns from
 the clock edge, including the 0.5 ns input delay at the port, which keeps 0.5
@@ -329,7 +316,9 @@ scan-enable-timing`` judges it on the final extraction at SS, TT and FF: each
 partition alone against its own bound, and the top read flat with every
 partition's netlist and SPEF. It fails where a pin misses the bound, where a
 flop is not a scan flop, or where ``scan_en`` misses the ``SE`` pin of a scan
-flop or clock gate.
+flop or clock gate. On the final databases every pin meets the bound, the
+closest by 202.3 ps at SS, a clock gate inside ``u_part0`` read from the top's
+port (runs/scan_enable_2.rst).
 
 Sign-off's shift mode holds ``SE`` at 1 on the scan flops and ``rst_n`` at 1,
 and leaves the clock gates' test enables free. The functional mode holds

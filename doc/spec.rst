@@ -487,10 +487,10 @@ it (85.8%). That margin is less than one grid step of the partition: a
 partition 0.432 um wider would widen the die by 1.728 um, or 527 um2, so the
 partition's outline cannot grow without the top's goal failing.
 
-The 8,205 flops of a partition need at least eleven chains of at most 800,
-and a partition has twelve (683 or 684 flops in run 2,
-runs/upp_part_route_2.rst). The top's own 6,466 flops fill its ten chains with
-646 or 647 each (runs/upp_top_grt_6.rst).
+The 8,212 flops of a partition need at least eleven chains of at most 800,
+and a partition has twelve (684 or 685 flops, runs/upp_part_route_4.rst). The
+top's own 6,460 flops fill its ten chains with 646 each
+(runs/upp_top_touchup_5.rst).
 
 Partition
 ~~~~~~~~~
@@ -574,14 +574,11 @@ runs on its final layout:
      - runs/upp_part_route_4.rst (``make power-report-part``, the layout for
        the packer change)
    * - top
-     - 271.0 mW
-     - 407.3 mW
+     - 274.5 mW
+     - 412.0 mW
      - 1.50
-     - runs/upp_top_touchup_2.rst (``make power-report-top``, the touch-up
-       ECO's final database in its second form; first form: 271.1 and
-       407.4 mW, runs/upp_top_touchup_1.rst; seventh attempt before it: 271.2
-       and 407.5 mW, runs/upp_top_eco_5.rst; v6: 266.3 and 402.0 mW,
-       runs/power_2.rst)
+     - runs/upp_top_touchup_5.rst (``make power-report-top``, the top on the
+       partition of the packer change)
 
 The top is fed from M9 bumps at a 50 um pitch with VDD and VSS alternating, each bump a source on
 the straps under its footprint.

@@ -201,7 +201,7 @@ if {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) == 1} {
     $::env(TOP_TOUCHUP_EARLY_LEVELS)
   report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
   set clock_added [touchup_leaf_feeds [dict keys $gate_lines] $clock_added port_skew_leaf]
-} elseif {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_LATER_LEAF_FEEDS)} {
+} elseif {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) <= $::env(TOP_TOUCHUP_LEAF_FEED_ROUNDS)} {
   report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
   set clock_added [touchup_leaf_feeds {} $clock_added port_skew_leaf_r$::env(TOP_TOUCHUP_ROUND)]
 }

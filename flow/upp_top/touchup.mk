@@ -9,8 +9,11 @@ TOP_TOUCHUP ?= 1
 # full passes over the top whatever the change (about 30 minutes each on 8
 # threads). The first round of the third form met setup and port skew, and its
 # route read hold -26.8 ps at FF on nets that it had timed on estimates, so a
-# second round repairs them on its extraction (runs/upp_top_touchup_3.rst).
-TOP_TOUCHUP_ROUNDS ?= 2
+# second round repairs them on its extraction (runs/upp_top_touchup_3.rst). On
+# the packer change's top, the second round's leaf feeds moved the clock under
+# 547 hold endpoints and its route read hold -0.7 ps at SS and -5.5 ps at FF, so
+# a third round repairs without feeds (runs/upp_top_touchup_4.rst).
+TOP_TOUCHUP_ROUNDS ?= 3
 # From the second round on, the repairs estimate signal nets on this layer's
 # resistance and capacitance instead of the platform's mean. The 391 nets that the
 # first round estimated ran 14,552 um once routed, 83% of it on nets over 80 um
@@ -65,10 +68,11 @@ export TOP_TOUCHUP_GATE_TOLERANCE_PS = 15
 # read 28 port registers over 50 ps at SS, to 64.0 ps; with 45 ps here, leaves fed
 # and tuned, three read 51.1 ps late (runs/upp_top_touchup_4.rst).
 export TOP_TOUCHUP_LEAF_LATE_PS = 40
-# 1: later rounds feed and tune leaves too (not gates), on the extraction of the
-# round before: the first round's repairs left three port registers up to 52.0 ps
-# late at SS on its own timing (runs/upp_top_touchup_4.rst).
-export TOP_TOUCHUP_LATER_LEAF_FEEDS = 1
+# Rounds after the first, up to this one, feed and tune leaves too (not gates), on
+# the extraction of the round before: the first round's repairs left three port
+# registers up to 52.0 ps late at SS on its own timing (runs/upp_top_touchup_4.rst).
+# Later rounds only repair.
+export TOP_TOUCHUP_LEAF_FEED_ROUNDS = 2
 # Rounds of tuning of the fed gates and leaves, each timed on estimates
 export TOP_TOUCHUP_FEED_TUNE_ROUNDS = 2
 # A port register later than the mean by this much at SS has its leaf buffer

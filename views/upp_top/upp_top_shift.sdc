@@ -1,4 +1,5 @@
 # upp_top, scan shift mode (ps, fF)
+# Written by flow/common/handoff_sdc.tcl from constraints/upp_top_shift.sdc on the final layout
 
 # Shift clock
 create_clock -name scan_clk -period 5000 [get_ports clk]
@@ -29,10 +30,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Every port, as shares of the shift period: inputs 50%, outputs 45%
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+# Port budgets count from the register nearest the mean arrival of scan_clk at every corner
+set outside [get_pins {u_cp_steer.g_pin_copy[1].word_q[89]$_DFF_P_/CLK}]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 2500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 2250 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay -clock scan_clk -reference_pin $outside -max 2500 $inputs
+set_input_delay -clock scan_clk -reference_pin $outside -min 0 $inputs
+set_output_delay -clock scan_clk -reference_pin $outside -max 2250 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin $outside -min 0 [all_outputs]
