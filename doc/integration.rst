@@ -124,14 +124,10 @@ estimate on the tree database.
        and the partitions' clock pins' mean
      - 890.0 and 473.4 ps at SS; 549.2 and 302.2 ps at FF
      - runs/flat_timing_11.rst
-   * - top, port skew at SS, TT and FF (limit 50 ps, the touch-up ECO's
-       final database in its third form, on the signed-off partition's views)
-     - 49.1, 43.8 and 41.4 ps, with none of 3,902 port registers over
-       (second form: 64.3, 59.1 and 55.9 ps, 16 over at each corner; first
-       form: 63.7, 54.6 and 48.5 ps; seventh attempt before the touch-up:
-       63.5, 54.4 and 48.4 ps; v6: 101.1, 88.2 and 79.4 ps)
-     - runs/upp_top_touchup_3.rst, runs/upp_top_touchup_2.rst,
-       runs/upp_top_touchup_1.rst
+   * - top, port skew at SS, TT and FF (limit 50 ps, sign-off on the
+       touch-up's third round, on the signed-off partition's views)
+     - 45.7, 34.2 and 31.3 ps, with none of 3,905 port registers over
+     - runs/upp_top_touchup_5.rst
 
 A partition's registers are clocked its insertion delay after its own clock
 pin, which its Liberty views give as ``max_clock_tree_path`` (the latest
@@ -323,8 +319,9 @@ port (runs/scan_enable_2.rst).
 Sign-off's shift mode holds ``SE`` at 1 on the scan flops and ``rst_n`` at 1,
 and leaves the clock gates' test enables free. The functional mode holds
 ``scan_en`` at 0. Neither mode therefore times ``scan_en`` into the scan
-flops' ``SE`` pins, and only ``make scan-enable-timing`` does. Hold in the shift mode misses by the same figures as in the
-functional mode on the second top (runs/upp_top_signoff_2.rst). No capture
+flops' ``SE`` pins, and only ``make scan-enable-timing`` does. Sign-off's
+shift mode meets setup and hold at every corner, hold by the same figures as
+the functional mode (runs/upp_top_touchup_5.rst). No capture
 procedure or test patterns have been made. Only the shift has been simulated.
 
 Power
@@ -369,20 +366,17 @@ their drops add:
      - 0.5%
      - 0.40% VDD, 0.44% VSS
      - runs/upp_part_route_4.rst
-   * - top drop at peak, grid of 1.8 um upper straps and 24 M7 pairs
+   * - top drop at peak (sign-off on the touch-up's third round)
      - 1.9%
-     - 2.02% VDD, 2.00% VSS
-     - runs/upp_top_signoff_2.rst
-   * - top drop at peak, current grid (estimate, not sign-off)
-     - 1.9%
-     - 1.71%
-     - runs/upp_top_ir_2.rst
-   * - top power at the peak workload, SS, SRAMs estimated
+     - 1.76% VDD, 1.80% VSS
+     - runs/upp_top_touchup_5.rst
+   * - top power at the peak workload, SS, SRAMs estimated (sign-off, each
+       partition at its own run's 47.85 mW)
      - 
-     - 397.4 mW
-     - runs/upp_top_signoff_2.rst
+     - 408.4 mW
+     - runs/upp_top_touchup_5.rst
 
-At 0.63 V the 397.4 mW is about 631 mA, or 9.6 mA for each VDD bump on
+At 0.63 V the 408.4 mW is about 648 mA, or 9.8 mA for each VDD bump on
 average. The drop is computed with ideal sources at the bumps, so the package
 and the chip's own supply network come on top of these figures.
 
@@ -555,7 +549,11 @@ tree or no register is found. On the partition's final layout the views name
 ``u_bfp.g_mantissa[0].sample_i[8]$_DFF_P_/CLK``, within 0.16 ps of the
 registers' mean arrival of 507.5, 372.5 and 297.8 ps at SS, TT and FF, and
 their port slacks differ from sign-off's by at most 0.22 ps at SS, 0.85 ps at
-TT and 0.19 ps at FF (runs/upp_part_route_4.rst). The partition's views are
+TT and 0.19 ps at FF (runs/upp_part_route_4.rst). On the top's final layout
+of its touch-up's third round they name
+``u_cp_steer.g_pin_copy[1].word_q[89]$_DFF_P_/CLK``, within 0.92, 0.00 and
+0.64 ps of the registers' mean arrival of 835.9, 630.9 and 516.3 ps at SS, TT
+and FF (runs/upp_top_touchup_5.rst). The partition's views are
 also the ones the top is built with. Its
 Liberty arcs are written from an SDC without a driving cell on the clock
 port, because ``write_timing_model`` would otherwise count that driver into
@@ -566,7 +564,8 @@ much more clock-to-output than the partition's own paths would. The largest
 input hold arc at FF came down from 237.9 to 187.1 ps with them
 (runs/upp_part_route_2.rst).
 
-The design is not signed off. The partition was laid out again for the
-packer's change (runs/upp_part_route_4.rst) and the top has not yet been laid
-out on it; the README's status and open items and ``signoff/pending`` list
-what stands open.
+The design is not signed off. The partition, laid out again for the
+packer's change, is (runs/upp_part_route_4.rst); the top laid out on it failed
+sign-off on its touch-up's third round, and its fourth round has not been
+signed off (runs/upp_top_touchup_5.rst). The README's status and open items
+and ``signoff/pending`` list what stands open.

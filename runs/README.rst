@@ -545,6 +545,32 @@ the cause, the fix and the report lines.
      - 0 (router, 4 passes, 69 minutes)
      - 705,956 um; 470 cells added, 52 feed buffers; port skew 45.4 ps SS,
        32.6 ps FF, none over
+   * - upp_top_touchup_5, round 3 (hold repair, no feeds) and sign-off
+     - signed off with ``--record``: SIGNOFF FAIL (equiv, rtl, macros;
+       routing's rules item cut short)
+     - +5.5 ps (sign-off, SS; flow before routing +8.7 ps)
+     - 0
+     - +2.9 ps (sign-off, FF; flow before routing +3.1 ps)
+     - 0
+     - 0 (router, 6 passes, 65 minutes); drc passes
+     - 706,035 um; 31 cells added; port skew 45.7 ps SS, 31.3 ps FF, none
+       over; 88 registers without their clock gate since round 2
+   * - flat_timing_11 (the top's touch-up, third round)
+     - flat timing, four corner and mode runs
+     - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top
+     - -0.4 ns
+     - met at the top and inside
+     - 
+     - 
+     - 530,477 drivers annotated
+   * - scan_enable_2 (``scan_en`` bound, both final databases)
+     - partition final; top final, read flat
+     - +775.2 ps (partition, SS); +202.3 ps flat (SS)
+     - 0
+     - 
+     - 
+     - 
+     - 72,156 scan flops and 825 clock gates reached
    * - interface_figures_1 (probes of the top's RTL for the interface)
      - RTL simulation
      - 

@@ -22,18 +22,18 @@ upp_top,bench_dense_re_per_kcycle,3974
 upp_top,bench_first_payload_cycles,20
 upp_top,bench_peak_re_per_kcycle,3975
 upp_top,bench_short_section_re_per_kcycle,2500
-upp_top,bench_sparse_min_re_per_kcycle,3033
-upp_top,bench_window_end_ns,5028
-upp_top,bench_window_start_ns,1732
-upp_top,cell_area_um2,4118.78
+upp_top,bench_sparse_min_re_per_kcycle,3000
+upp_top,bench_window_end_ns,5027
+upp_top,bench_window_start_ns,1731
+upp_top,cell_area_um2,5043.15
 upp_top,core_area_um2,350108
 upp_top,die_area_um2,350728
 upp_top,excepted_endpoints,0
 upp_top,exceptions,3
-upp_top,hold_slack_ns,-0.134567
+upp_top,hold_slack_ns,0.002936
 upp_top,period_ns,1
-upp_top,power_mw,397.302
-upp_top,setup_slack_ns,-0.238547
-upp_top,synth_cells,17453
-upp_top,timed_endpoints,31088
-upp_top,wire_length_um,654451
+upp_top,power_mw,408.367
+upp_top,setup_slack_ns,0.005494
+upp_top,synth_cells,18023
+upp_top,timed_endpoints,32240
+upp_top,wire_length_um,706035

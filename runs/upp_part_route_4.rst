@@ -191,3 +191,22 @@ The top has not been laid out on this partition: its place, tree and global
 route ran on the committed views of c014f28, and its detailed route was
 started on them. Flat timing, scan shift and the layout checks need the top's
 final database and have not run on this partition.
+
+Sign-off again after a comment change
+-------------------------------------
+
+The opening comment of ``rtl/upp_packer.sv`` changed at 0090050 (text only),
+and sign-off records the RTL that a block's run judged, so the partition ran
+``signoff run signoff/upp_part.toml -j 4 --record`` again on the same layout
+and views (27 minutes, beside the top's touch-up route)::
+
+    PASS  equiv        6 of 6 items passed, 540 s
+    PASS  rtl          7 of 7 items passed, 1382 s
+    PASS  drc          3 of 3 items passed, 1574 s
+    PASS  mutants      2 of 2 items passed, 1642 s
+    SIGNOFF PASS upp_part: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote the same 19 figures to runs/signoff.csv as the run at 880dd55
+(setup +1.7 ps, hold +5.9 ps, 47.85 mW). The flow's stage stamps hash the RTL
+as text, so the partition's stamps were written again for the new comment and
+its databases and views touched in stage order, unchanged.

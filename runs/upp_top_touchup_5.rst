@@ -113,3 +113,132 @@ On the final database, beside the power report:
   scan-in paths.
 * ``make scan-enable-timing``: runs/scan_enable_2.rst, every run passes.
 * ``make top-image`` drew runs/upp_top_layout.png.
+
+Sign-off on the third round's database
+--------------------------------------
+
+``signoff run signoff/upp_top.toml -j 8 --out build/signoff/upp_top --record``
+on that final database, its views and power report, with the partition's
+run of runs/upp_part_route_4.rst (signed off again at 0090050) under
+build/signoff (1 h 20 min)::
+
+    FAIL  equiv        5 of 6 items passed, 152 s
+            fail registers: 88 of 6460 registers' next states differ from the synthesised netlist: u_cp_steer.g_pin_copy[0].word_q[10], u_cp_steer.g_pin_copy[0].word_q[11], u_cp_steer.g_pin_copy[0].word_q[12], u_cp_steer.g_pin_copy[0].word_q[13], u_cp_steer.g_pin_copy[0].word_q[14] and 83 more
+    FAIL  macros       6 of 7 items passed, 546 s
+            fail lef/upp_part: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 7 more
+    FAIL  rtl          5 of 6 items passed, 684 s
+            fail registers: 92 of 6472 registers' next states differ from the RTL: u_cp_steer.g_pin_copy[0].word_q[10], u_cp_steer.g_pin_copy[0].word_q[11], u_cp_steer.g_pin_copy[0].word_q[12], u_cp_steer.g_pin_copy[0].word_q[13], u_cp_steer.g_pin_copy[0].word_q[14] and 87 more
+    ERROR routing      5 of 6 items passed, 985 s
+            error rules: openroad exited with -15: [INFO ODB-0128] Design: upp_top; see /var/cache/butterbur/build/signoff/upp_top/routing/tile21-6.log
+    PASS  drc          3 of 3 items passed, 4347 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL upp_top (not signed off): 26 passed; failed: equiv, rtl, macros, routing; not applicable: frozen, antenna, faults, record
+
+The 88 registers that equiv names are ``u_cp_steer``'s pin copies behind the
+clock gate ``_18992_`` (23, 17, 26 and 22 of copies 0 to 3). A probe that
+walked up from each leaf that the touch-up fed to the first clock gate found
+the nine leaves of round 2 (``clkbuf_leaf_0``, ``_1``, ``_5``, ``_16``,
+``_19``, ``_20``, ``_21``, ``_37`` of ``_06421_`` and ``clock_leaf_234051``)
+below ``_18992_`` on the ECO's database and below no gate on the final one:
+round 2 fed them from the ungated register tree
+(``port_skew_ungated_taps``), so their registers load on every edge. Round 1's
+ten leaves had no gate above them before. The rtl check names the same 88 and
+``eg_src[1]`` of each of the four merges, which equiv does not name; those
+four were not traced.
+
+The macros failure is the partition master in the database: the stages up to
+detailed routing read the views of c014f28, whose LEF's obstructions end at
+136.751 um, and the new partition's LEF ends them at 136.679 um; pins and
+size agree.
+
+The routing rules item did not fail on the layout: its OpenROAD session was
+ended by a signal (-15) sent from this machine while it ran, aimed at another
+session. Its other five items passed (0 opens of 36,682 signal nets, 0
+shorts).
+
+Every other group passed. Sign-off's figures on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, TT, FF
+     - +5.5 ps (``bf_valid[1]`` to ``_14852_/ENA``), +90.3 ps, +140.1 ps
+   * - output setup at SS
+     - +6.4 ps (``scan_out[58]``)
+   * - hold at SS, TT, FF
+     - +4.9 ps (``bf_data[548]`` to ``u_bf_skid4.skid_q[36]``), +8.4 ps,
+       +2.9 ps (``u_eg_merge2.skid_data_q[27]``)
+   * - port skew at SS, TT, FF (limit 50)
+     - 45.7, 34.2, 31.3 ps, none of 3,905 port registers over
+   * - register clock slew at TT (limit 60)
+     - 42.3 ps
+   * - data slew at SS (limit 320)
+     - 287.7 ps
+   * - static drop at peak, VSS and VDD (limit 1.9%)
+     - 1.80%, 1.76%
+   * - power at the peak workload, SS
+     - 408.4 mW (each partition at its own run's 47.85 mW)
+   * - drc
+     - pass, 713 of 3,565 windows, 4,347 s
+   * - coverage, mutants
+     - lines 969 of 969, branches 391 of 391; 29 of 30 and 20 of 20
+   * - wire, cells after synthesis
+     - 706,040 um; 18,023
+
+Round 4: the nine leaves given back their clock gate
+----------------------------------------------------
+
+The touch-up now keeps a fed leaf's clock gate (flow/upp_top/eco_clock.tcl):
+where the new feed passes by the gate above a leaf, a copy of that gate, with
+the gate's own enable and test enable, goes at the head of the line
+(FLW-9702), and the line is aimed a stage earlier for it; the tuning that
+trims a late line stops at a gate. A copy is left free of the repairs' dont
+touch, since repair could not otherwise buffer its enable net (RSZ-3006 in
+the first try of this round). For the present database,
+``TOP_TOUCHUP_GATE_PATCH`` names a file of leaves and their gates
+(flow/upp_top/touchup_gate_patch.txt, written by flow/upp_top/gate_map.tcl
+from the ECO's database: 671 leaves below clock gates), and a round gives each
+leaf that has lost its gate a copy at the head of the line above it, then
+tunes it. The round ran by hand on round 3's routed database, with the
+recipe's commands and these settings:
+
+.. code-block:: text
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/upp_top/config.mk WORK_HOME=build/upp_top/orfs NUM_CORES=8 \
+      PART_VIEWS=build/upp_part DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+      run RUN_SCRIPT=flow/upp_top/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_4 TOP_TOUCHUP_ROUND=4 \
+      TOP_TOUCHUP_GATE_PATCH=flow/upp_top/touchup_gate_patch.txt
+
+preceded by the round's extraction and followed by its route sessions, the
+swaps and the read-back of the database over the new partition LEF, each as
+the recipe in flow/upp_top/top.mk runs them (with the settings of
+flow/upp_top/eco.mk and touchup.mk in the environment). Its lines:
+
+.. code-block:: text
+
+    [INFO FLW-9704] clkbuf_leaf_16__06421_ gets a copy of its clock gate _18992_ at port_skew_leaf_r2_5_1's input.
+    [INFO FLW-9704] clkbuf_leaf_19__06421_ gets a copy of its clock gate _18992_ at port_skew_leaf_r2_1_1's input.
+    [INFO FLW-9705] 9 leaves given back their clock gate.
+    [INFO FLW-9540] Port skew at slow: worst 45.2 ps (u_eg_merge3.part_ready[1]$_SDFF_PN0_), 0 of 3905 port registers over 50 ps.
+    [INFO FLW-9540] Port skew at fast: worst 31.4 ps (u_bf_skid3.out_valid$_SDFFE_PN0P_), 0 of 3905 port registers over 50 ps.
+    [INFO FLW-9694] 14 resized or added clock buffers legalised, 25 nets routed on their own.
+    [INFO FLW-9695] Their guides run 161.9 um under M5.
+    [INFO RSZ-0038] Inserted 5 buffers in 2 nets.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    worst slack max 7.81
+    worst slack min 2.31
+    [INFO FLW-9675] 42 nets to route again.
+
+Seven of the nine leaves have a buffer that round 2's tuning put at their
+input (``LEAF_feed_delay``, read in round 3's database), and the patch walks
+up only through buffers named ``port_skew_leaf*``, so their copy went in front
+of the leaf itself, below that buffer, and the tuning could not trim their
+lines. Their port registers read 12.9 to 35.2 ps after the mean at SS on the
+stage's estimates, none over 50 ps. The other two copies went at the head of
+their lines, and those two lines lost a buffer each to the tuning.
+
+The read-back (flow/upp_top/relink_part.tcl) was tried first on round 3's
+swapped database: 199,998 instances and 36,684 nets went out as DEF and came
+back, and the partition master then had its obstructions at 136.679 um.

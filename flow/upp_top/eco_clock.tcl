@@ -109,11 +109,68 @@ proc eco_refeed_buffer {buffer target_ps master span_um stage_ps wire_ps max_sta
   return [list 1 $added]
 }
 
+# The clock gate above a cell, through buffers alone, or "" where none is (the
+# clock port or another driver)
+proc eco_gate_above {inst} {
+  while {1} {
+    set input NULL
+    if {[is_gate_inst $inst]} { set input [gate_clock_iterm $inst] }
+    if {$input eq "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set driver NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {[is_gate_inst $driver]} { return [$driver getName] }
+    if {![is_buffer_inst $driver]} { return "" }
+    set inst $driver
+  }
+}
+
+# A copy of a clock gate in front of an input pin: its clock pin takes the pin's
+# net, its enable and test enable the gate's own nets, and its output drives the
+# pin. Returns the copy's name.
+proc eco_gate_copy {iterm gate_name name} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach gate_iterm [$gate getITerms] {
+    set pin [[$gate_iterm getMTerm] getName]
+    set copy_iterm [$copy findITerm $pin]
+    if {[$gate_iterm isOutputSignal]} {
+      $copy_iterm connect $output
+    } elseif {$pin eq [[[gate_clock_iterm $gate] getMTerm] getName]} {
+      $copy_iterm connect [$iterm getNet]
+    } elseif {[$gate_iterm isInputSignal] && [$gate_iterm getNet] ne "NULL"} {
+      $copy_iterm connect [$gate_iterm getNet]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $output
+  lassign [$iterm getAvgXY] found x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return $name
+}
+
 # Late port registers' leaves fed again. A port register more than late_ps after
 # the mean at SS (mean in ps; ports and arrivals from eco_port_registers) has its
 # leaf buffer fed again for the mean plus aim_ps, where that leaf drives registers
 # alone; each line's buffers are named prefix_N_M, and taps, where given, serve as
 # in eco_refeed_buffer. Returns the leaves fed and the added cells.
+# A leaf below a clock gate that the new feed passes by gets a copy of that gate
+# at the head of its line (prefix_N_gate), so that its registers keep their
+# enable, and its line, fed from given taps, is aimed a stage earlier for the
+# copy's delay. Fed from the
+# ungated tree without it, the 88 registers under nine leaves of u_cp_steer's gate
+# lost their enable (runs/upp_top_touchup_5.rst).
 proc eco_refeed_late_leaves {ports mean arrivals late_ps aim_ps master span_um stage_ps wire_ps max_stages prefix {taps ""}} {
   set block [ord::get_db_block]
   set refed {}
@@ -144,11 +201,21 @@ proc eco_refeed_late_leaves {ports mean arrivals late_ps aim_ps master span_um s
       utl::warn FLW 9652 "$name drives more than registers; its late port registers stay."
       continue
     }
-    lassign [eco_refeed_buffer $buffer [expr {$mean + $aim_ps - $stage_ps}] $master $span_um \
+    set gate [eco_gate_above $buffer]
+    # Taps from elsewhere than the clock path above pass by the gate.
+    set gate_ps [expr {$gate eq "" || $taps eq "" ? 0 : $stage_ps}]
+    lassign [eco_refeed_buffer $buffer [expr {$mean + $aim_ps - $stage_ps - $gate_ps}] $master $span_um \
       $stage_ps $wire_ps $max_stages ${prefix}_$count $taps] served cells
     if {!$served} { utl::warn FLW 9653 "No clock point early enough for $name." }
     if {$served} { lappend refed $name }
     lappend added {*}$cells
+    if {$served && $gate ne "" && [eco_gate_above $buffer] ne $gate} {
+      # The line's head: the first of its buffers, or the leaf where it has none
+      set head [expr {[llength $cells] ? [$block findInst [lindex $cells 0]] : $buffer}]
+      set input [lindex [lmap iterm [$head getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+      lappend added [eco_gate_copy $input $gate ${prefix}_${count}_gate]
+      utl::info FLW 9702 "$name keeps its clock gate $gate through a copy at the head of its feed."
+    }
     incr count
   }
   return [list $refed $added]

@@ -313,7 +313,7 @@ proc tune_feeds {fed added aim_ps tolerance_ps master_name stage_ps} {
     set trimmed 0
     while {$trimmed < $stages} {
       set above [lindex [lmap iterm [[$clock getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-      if {$above eq "" || ![dict exists $line_cells [$above getName]]} { break }
+      if {$above eq "" || ![dict exists $line_cells [$above getName]] || [is_gate_inst $above]} { break }
       set in_net [[port_skew_clock_iterm $above] getNet]
       set out_net [gate_output_net $above]
       set loads [lmap iterm [$out_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]

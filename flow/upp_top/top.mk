@@ -68,7 +68,7 @@ TOP_ECO ?= 1
 # own extraction (flow/upp_top/eco_touchup.tcl, settings in touchup.mk).
 include $(TOP_DIR)/touchup.mk
 TOP_TOUCHUP_INPUTS = $(TOP_STAMPS)/eco.sha $(addprefix $(TOP_HOOKS)/, touchup.mk eco_touchup.tcl eco_touchup_route.tcl eco_extract.tcl \
-    net_names.tcl eco_global_route.tcl port_skew.tcl eco_swap.tcl) \
+    net_names.tcl eco_global_route.tcl port_skew.tcl eco_swap.tcl relink_part.tcl) \
   $(abspath flow/common/eco_route.tcl flow/common/eco_nets.tcl flow/common/clock_gates.tcl flow/common/port_budgets.tcl \
     flow/common/slack_report.tcl \
     flow/common/spef_nets.py)
@@ -163,7 +163,8 @@ $(TOP_ECO_ODB): $(TOP_STAMPS)/eco.sha $(TOP_ROUTED_ODB)
 # it changes are routed again.
 # Each round starts from the one before and its extraction (TOP_TOUCHUP_ROUNDS).
 # Threshold-voltage swaps of clock buffers then mend the last setup misses on the
-# last round's extraction, with no routing (flow/upp_top/eco_swap.tcl).
+# last round's extraction, with no routing (flow/upp_top/eco_swap.tcl), and the
+# database is read back over PART_VIEWS's LEF (flow/upp_top/relink_part.tcl).
 $(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
 	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_5_touchup_in.odb
 	for round in $$(seq 1 $(TOP_TOUCHUP_ROUNDS)); do \
@@ -182,7 +183,11 @@ $(TOP_TOUCHUP_ODB): $(TOP_STAMPS)/touchup.sha $(TOP_ECO_ODB)
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_extract.tcl) RUN_LOG_NAME_STEM=5_5_swap_extract \
 	  ECO_EXTRACT_ODB=5_5_touchup.odb ECO_EXTRACT_SPEF=5_5_swap.spef
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/eco_swap.tcl) RUN_LOG_NAME_STEM=5_5_swap
-	cp $(TOP_RESULTS)/5_5_swap.odb $@
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/relink_part.tcl) RUN_LOG_NAME_STEM=5_6_relink_def \
+	  RELINK_PHASE=def RELINK_ODB=5_5_swap.odb RELINK_DEF=5_6_relink.def
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(abspath $(TOP_DIR)/relink_part.tcl) RUN_LOG_NAME_STEM=5_6_relink \
+	  RELINK_PHASE=db RELINK_DEF=5_6_relink.def RELINK_OUT=5_6_relink.odb
+	cp $(TOP_RESULTS)/5_6_relink.odb $@
 
 define top_final_copies
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
