@@ -555,6 +555,23 @@ the cause, the fix and the report lines.
      - 0 (router, 6 passes, 65 minutes); drc passes
      - 706,035 um; 31 cells added; port skew 45.7 ps SS, 31.3 ps FF, none
        over; 88 registers without their clock gate since round 2
+   * - upp_top_touchup_5, round 4 (the nine leaves' clock gate given back)
+     - final stage; figures from its report
+     - -20.9 ps (``_14852_/ENA``, a hold buffer on ``bf_valid[1]``; flow
+       before routing +7.8 ps)
+     - -23.7 ps
+     - +1.5 ps (FF)
+     - 
+     - 0 (router, 15 passes, 77 minutes)
+     - 706,761 um; 9 gate copies; port skew 46.8 ps SS, 32.6 ps FF, none over
+   * - upp_top_touchup_5, round 5 (repairs only)
+     - route not finished
+     - +8.3 ps before routing
+     - 
+     - +2.0 ps before routing
+     - 
+     - 13 after five passes, unfinished
+     - 6 cells added
    * - flat_timing_11 (the top's touch-up, third round)
      - flat timing, four corner and mode runs
      - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top

@@ -143,8 +143,15 @@ below ``_18992_`` on the ECO's database and below no gate on the final one:
 round 2 fed them from the ungated register tree
 (``port_skew_ungated_taps``), so their registers load on every edge. Round 1's
 ten leaves had no gate above them before. The rtl check names the same 88 and
-``eg_src[1]`` of each of the four merges, which equiv does not name; those
-four were not traced.
+``eg_src[1]`` of each of the four merges, which equiv does not name. In the
+RTL that register loads ``skid_control_q``'s bit 1 when the skid holds a beat,
+and that bit is loaded only with the constant 1 and has no reset; the
+synthesised netlist has no register for it (``skid_control_q[1]`` is missing
+beside bits 0 and 2 to 7), so synthesis took it as the constant. The two
+next states differ only where the skid is valid before its first load, which
+reset rules out, but the check compares from any matching state. A run of
+``signoff run --only rtl`` with ``u_eg_merge*.skid_control_q`` listed under
+``[[retimed]]`` still named the four, and the entry was not kept.
 
 The macros failure is the partition master in the database: the stages up to
 detailed routing read the views of c014f28, whose LEF's obstructions end at
@@ -242,3 +249,59 @@ their lines, and those two lines lost a buffer each to the tuning.
 The read-back (flow/upp_top/relink_part.tcl) was tried first on round 3's
 swapped database: 199,998 instances and 36,684 nets went out as DEF and came
 back, and the partition master then had its obstructions at 136.679 um.
+
+Round 4's route and final stage
+-------------------------------
+
+The route, in one session, read 353, 111, 107, 4, 2, 2 and then 1 for eight
+passes before 0, in 1 h 17 min (the CI run beside it for 25 minutes); wire
+706,761 um. The swaps found two endpoints under 3 ps of setup slack and
+swapped nothing; the read-back wrote 200,025 instances and 36,702 nets. The
+final stage on it (``make top-final``, after the stamps were written for the
+changed scripts and the earlier databases touched in stage order) read:
+
+.. code-block:: text
+
+    worst slack max -20.93
+    worst slack min 1.48
+    [INFO FLW-9540] Port skew at slow: worst 46.8 ps (u_eg_merge3.part_ready[1]$_SDFF_PN0_), 0 of 3905 port registers over 50 ps.
+    [INFO FLW-9540] Port skew at fast: worst 32.6 ps (u_bf_skid3.out_valid$_SDFFE_PN0P_), 0 of 3905 port registers over 50 ps.
+
+The setup miss is round 3's worst endpoint, ``_14852_/ENA`` from
+``bf_valid[1]`` (+4.10 ps after round 3): round 4's hold repair put a hold
+buffer, ``hold14957``, on that input's path (it is in round 4's database and
+not in round 3's), with ``-setup_margin 0`` on the path's estimates, and the
+route then read the path 25 ps slower. Hold met at both corners (+5.74 ps at
+SS, +1.48 ps at FF). Views, power and sign-off were not run on this
+database.
+
+Round 5
+-------
+
+A fifth round, repairs only, ran by hand as round 4 did, with round 4's swap
+extraction of the same database as its input SPEF. It removed no hold buffer
+(``hold14957``'s hold paths do not hold by the 60 ps that removal asks for)
+and mended setup by sizing:
+
+.. code-block:: text
+
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    worst slack max 8.31
+    worst slack min 1.98
+    [INFO FLW-9673] 6 cells added, 2 resized and 0 clock buffers resized, 0 swapped in threshold voltage, 0 removed by the touch-up.
+    [INFO FLW-9675] 17 nets to route again.
+
+Its route, in one session, read 93, 79, 79, 13 and 13 violations in its first passes
+(about 80 minutes) and was still running when this record was written; it
+did not finish here. The fifth round, the swaps, the read-back and the final
+stage have to run again.
+
+Not run
+-------
+
+Views, power report, sign-off, flat timing, scan-enable timing, layout check
+and scan simulation on the fourth and fifth rounds' databases; a clean
+``make top-touchup`` with the gate copies in the feed code.
