@@ -57,6 +57,7 @@ module upp_eg_merge (
   // skid and pin registers
   logic skid_valid_q;
   control_t skid_control_q;
+  control_t skid_control_read;
   logic [255:0] skid_data_q;
   logic main_valid_q;
   control_t main_control_q;
@@ -133,7 +134,7 @@ module upp_eg_merge (
     if (!port_rst_n) begin
       main_control_q <= '0;
     end else if (main_load) begin
-      main_control_q <= skid_valid_q ? skid_control_q : beat_control;
+      main_control_q <= skid_valid_q ? skid_control_read : beat_control;
     end
   end
 
@@ -170,6 +171,14 @@ module upp_eg_merge (
     if (main_load) begin
       main_data_q <= skid_valid_q ? skid_data_q : {hold_q[1].data, beat_low.data};
     end
+  end
+
+  // Slot 1 of every beat carries the odd partition's word, so the skid's
+  // src[1] is read as that constant and its register, which has no reset,
+  // is never read.
+  always_comb begin
+    skid_control_read = skid_control_q;
+    skid_control_read.src[1] = 1'b1;
   end
 
   assign part_ready = ready_q;
