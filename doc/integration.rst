@@ -566,6 +566,8 @@ input hold arc at FF came down from 237.9 to 187.1 ps with them
 
 The design is not signed off. The partition, laid out again for the
 packer's change, is (runs/upp_part_route_4.rst); the top laid out on it failed
-sign-off on its touch-up's third round, and its fourth round has not been
-signed off (runs/upp_top_touchup_5.rst). The README's status and open items
-and ``signoff/pending`` list what stands open.
+sign-off on its touch-up's third round (runs/upp_top_touchup_5.rst) and on
+its fifth, which missed setup by 17.6 ps at SS on one endpoint
+(runs/upp_top_touchup_6.rst). The committed top views and the top figures in
+these notes are the third round's. The README's status and open items and
+``signoff/pending`` list what stands open.

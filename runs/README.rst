@@ -572,6 +572,24 @@ the cause, the fix and the report lines.
      - 
      - 13 after five passes, unfinished
      - 6 cells added
+   * - upp_top_touchup_6, round 5 again (repairs only) and sign-off's groups
+       but bench, gates, power, drc and the project checks
+     - final stage; ``signoff run --only``: slack failed, 14 groups passed
+       (equiv, rtl and macros among them)
+     - -17.6 ps (sign-off, SS, ``_14852_/ENA``; flow before routing +8.3 ps)
+     - 
+     - +3.1 ps (sign-off)
+     - 0
+     - 0 (router, 6 passes, 68 minutes)
+     - 706,761 um; port skew 46.6 ps SS, 33.0 ps FF, none over
+   * - upp_top_touchup_6, round 6 (two hold buffers off the failing path)
+     - route not finished; the build folder was lost with the machine
+     - +8.3 ps before routing
+     - 
+     - +1.8 ps before routing
+     - 
+     - 98 after the first pass
+     - 2 cells removed
    * - flat_timing_11 (the top's touch-up, third round)
      - flat timing, four corner and mode runs
      - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top

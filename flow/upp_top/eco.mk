@@ -24,11 +24,14 @@ export TOP_ECO_CLOCK_LATE_DERATE = 1.05
 # Margins: flat timing reads hold at the partitions' pins a few ps worse than the
 # top alone.
 export TOP_ECO_HOLD_MARGIN_PS = 6
-export TOP_ECO_SETUP_MARGIN_PS = 0
 # Setup repair aims this far above zero: on the sixth attempt cp_data[0] into the
 # far pin register copy read met in the ECO and -17.5 ps at sign-off after the
-# route (runs/upp_top_eco_4.rst). Hold repair keeps the plain setup margin above.
+# route (runs/upp_top_eco_4.rst).
 export TOP_ECO_SETUP_REPAIR_MARGIN_PS = 15
+# Hold repair leaves the same setup slack on every path that it pads, since its
+# buffers' nets are estimated too: with none left, a touch-up hold buffer on
+# bf_valid[1]'s input path read 25 ps slower once routed (runs/upp_top_touchup_5.rst).
+export TOP_ECO_SETUP_MARGIN_PS = $(TOP_ECO_SETUP_REPAIR_MARGIN_PS)
 # Design repair after hold repair aims this many percent under the slew and
 # capacitance limits: the sixth attempt's route left 68 pins at SS up to 25% over
 # the 320 ps limit, many of them on the hold buffers' nets, which the repair had

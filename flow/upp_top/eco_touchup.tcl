@@ -205,42 +205,6 @@ if {$::env(TOP_TOUCHUP_PORT_SKEW) && $::env(TOP_TOUCHUP_ROUND) == 1} {
   report_port_skew $::env(TOP_ECO_PORT_SKEW_PS)
   set clock_added [touchup_leaf_feeds {} $clock_added port_skew_leaf_r$::env(TOP_TOUCHUP_ROUND)]
 }
-# TOP_TOUCHUP_GATE_PATCH, where set, names a file of "leaf gate" lines
-# (flow/upp_top/gate_map.tcl on the ECO's database): each leaf that no longer has
-# that clock gate above it gets a copy of the gate at the head of its feed, the
-# line of buffers above it that an earlier touch-up added (named port_skew_leaf*),
-# and the leaf is tuned as the fed leaves are. It mends databases whose feeds
-# passed by the gate (flow/upp_top/eco_clock.tcl); make does not set it.
-if {[info exists ::env(TOP_TOUCHUP_GATE_PATCH)] && $::env(TOP_TOUCHUP_GATE_PATCH) ne ""} {
-  set stream [open $::env(TOP_TOUCHUP_GATE_PATCH)]
-  set patched {}
-  foreach entry [split [string trim [read $stream]] "\n"] {
-    if {[string match #* $entry]} { continue }
-    lassign $entry leaf gate
-    set inst [$block findInst $leaf]
-    if {$inst eq "NULL"} {
-      utl::warn FLW 9703 "Leaf $leaf of the gate patch is not in the database."
-      continue
-    }
-    if {[eco_gate_above $inst] eq $gate} { continue }
-    set head $inst
-    while {1} {
-      set input [lindex [lmap iterm [$head getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-      set driver [lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-      if {$driver eq "" || ![is_buffer_inst $driver] || ![string match port_skew_leaf* [$driver getName]]} { break }
-      set head $driver
-      lappend clock_added [$head getName]
-    }
-    lappend clock_added [eco_gate_copy $input $gate ${leaf}_gate]
-    utl::info FLW 9704 "$leaf gets a copy of its clock gate $gate at [$head getName]'s input."
-    lappend patched $leaf
-  }
-  close $stream
-  utl::info FLW 9705 "[llength $patched] leaves given back their clock gate."
-  if {[llength $patched]} {
-    set clock_added [touchup_tune_feeds $patched $clock_added]
-  }
-}
 speed_failing_gates
 
 # Guides of the tree's inner nets (every load a buffer or a clock gate) along
@@ -378,7 +342,8 @@ report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format
 for {set pass 1} {$pass <= $::env(TOP_TOUCHUP_PASSES)} {incr pass} {
   repair_design -slew_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -cap_margin $::env(TOP_TOUCHUP_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(TOP_TOUCHUP_SETUP_MARGIN_PS) -verbose
-  repair_timing -hold -hold_margin $::env(TOP_TOUCHUP_HOLD_MARGIN_PS) -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $::env(TOP_TOUCHUP_HOLD_MARGIN_PS) \
+    -setup_margin $::env(TOP_TOUCHUP_HOLD_SETUP_MARGIN_PS) -verbose
   set changed [touchup_estimated_nets $block [concat [dict keys $merged] $clock_routed] $pins_before $before]
   touchup_time $changed
   utl::info FLW 9677 "Pass $pass: [llength $changed] nets on estimates, every other net on the extraction."

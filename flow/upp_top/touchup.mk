@@ -34,6 +34,12 @@ export TOP_TOUCHUP_SETUP_MARGIN_PS = 8
 # nets, which are estimated. With 8 ps a probe on the seventh attempt's database
 # found 443 endpoints to repair, against 28 below zero.
 export TOP_TOUCHUP_HOLD_MARGIN_PS = 3
+# Hold repair leaves at least this much setup slack on every path that it pads,
+# on the estimates: a padded net runs once routed, and on the fourth round of the
+# packer change's top a hold buffer that the repair put on bf_valid[1]'s input
+# path with no setup margin left the path 25 ps slower after the route than on
+# its estimates, -20.9 ps at SS (runs/upp_top_touchup_5.rst).
+export TOP_TOUCHUP_HOLD_SETUP_MARGIN_PS = 30
 # Design repair aims this many percent under the slew and capacitance limits.
 export TOP_TOUCHUP_SLEW_MARGIN = 10
 # Repair passes: after each, the nets whose pins changed stay on estimates and

@@ -1,5 +1,5 @@
 # Clock leaves below a clock gate on one top database, one "leaf gate" line each,
-# for TOP_TOUCHUP_GATE_PATCH (flow/upp_top/eco_touchup.tcl). A leaf is a buffer
+# for TOP_TOUCHUP_GATE_PATCH (flow/upp_top/patches/gate_patch.tcl). A leaf is a buffer
 # whose output drives registers and no buffer or clock gate.
 # GATE_MAP_ODB: the database; GATE_MAP_LIBS: its Liberty; GATE_MAP_OUT: the file written
 source $::env(TOP_ROOT)/flow/common/clock_gates.tcl
@@ -23,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$gate ne ""} { lappend lines [list [$inst getName] $gate] }
 }
 set stream [open $::env(GATE_MAP_OUT) w]
-puts $stream "# Written by flow/upp_top/gate_map.tcl from [file tail $::env(GATE_MAP_ODB)]: clock leaf, its clock gate, as Tcl lists"
+puts $stream "# Written by flow/upp_top/patches/gate_map.tcl from [file tail $::env(GATE_MAP_ODB)]: clock leaf, its clock gate, as Tcl lists"
 puts $stream [join [lsort $lines] "\n"]
 close $stream
 puts "gate_map: [llength $lines] leaves below clock gates"
