@@ -590,6 +590,24 @@ the cause, the fix and the report lines.
      - 
      - 98 after the first pass
      - 2 cells removed
+   * - upp_top_build_1, the partition from an empty build folder
+     - signed off with ``--record``: SIGNOFF PASS, 29 groups; views and
+       power report equal to the committed ones
+     - +1.7 ps (sign-off, SS)
+     - 0
+     - +5.9 ps (sign-off)
+     - 0
+     - 0 (router, 8 iterations, 76 minutes; ECO 6 iterations)
+     - 415,664 um
+   * - upp_top_build_1, the top from an empty build folder to its ECO
+     - detailed route; ECO routing when recorded
+     - +3.7 ps at global route; ECO -23.1 ps before routing
+     - ECO -72.8 ps before routing
+     - -16.9 ps at global route; ECO +6.0 ps before routing
+     - 0 (9.69% used)
+     - 0 (router, 39 iterations, 1 h 44 min, peak 35.6 GB)
+     - 673,912 um; ECO 3,485 cells added, 407 hold buffers with 15 ps of
+       setup kept
    * - flat_timing_11 (the top's touch-up, third round)
      - flat timing, four corner and mode runs
      - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top
