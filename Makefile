@@ -46,11 +46,13 @@ $(BUILD)/power/%/power.txt:
 
 # Both levels from the checkout to GDS, each level's full sign-off run, and the
 # project's own checks of the targets that sign-off does not measure. Every step
-# runs (make -k), and the target fails if any of them fails.
+# runs (make -k), and the target fails if any of them fails. Each level's sign-off
+# builds that level first, the partition before the top, so that the partition is
+# signed off whatever happens to the top's build.
 # Sign-off compares the committed power reports with the built ones, so each
 # level's run comes after its power report.
 SIGNOFF_STEPS = signoff-part signoff-top xcheck layout-check flat-timing scan-enable-timing scan-sim
-signoff: handoff
+signoff:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
 
 .PHONY: signoff-part signoff-top
@@ -61,13 +63,26 @@ signoff-top: top-views part-views power-report-top
 	signoff run signoff/upp_top.toml -j $(THREADS) --out $(BUILD)/signoff/upp_top
 
 # checks that CI runs on every landing
-check: check-model check-cases xcheck bench-part bench-top part-place floorplan-check scan-clock-check early
+check: check-model check-cases xcheck bench-part bench-top part-place floorplan-check scan-clock-check early \
+  flow-tests
 
 check-model:
 	$(PYTHON) -m pytest -q model
 
 check-cases:
 	$(PYTHON) tests/gen_cases.py --check
+
+# OpenROAD checks of the flow's own procedures on small netlists (tests/flow).
+# kept_cells with KEPT_CELLS=gates must stop in hold repair, which shows that the
+# run with KEPT_CELLS=buffers can fail.
+.PHONY: flow-tests
+flow-tests:
+	mkdir -p $(BUILD)/flow-tests
+	for kept in buffers gates; do \
+	  FLOW_HOME=$(FLOW_HOME) KEPT_CELLS=$$kept timeout 300 openroad -no_init -exit tests/flow/kept_cells.tcl \
+	    > $(BUILD)/flow-tests/kept_cells_$$kept.log 2>&1 || { cat $(BUILD)/flow-tests/kept_cells_$$kept.log; exit 1; }; \
+	  grep -h "^ok:\|^FAIL:\|^kept_cells" $(BUILD)/flow-tests/kept_cells_$$kept.log; \
+	done
 
 bench-part:
 	signoff run signoff/upp_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part

@@ -32,6 +32,24 @@ proc eco_clock_and_scan_nets {block clock_port scan_enable} {
   return $nets
 }
 
+# The buffers with a pin on one of kept_nets (OpenSTA nets), by name. Set not to be
+# touched with those nets, they keep their masters and the nets their pins. Clock
+# gates on those nets are left free: ICG* is in DONT_USE_CELLS, so no repair
+# resizes them, and the nets on their clock pins are kept, so the repairs can only
+# buffer their ENA and SE inputs. Hold repair must be able to do that, since the
+# scan enable tree reaches every gate's SE, and it stops with an error where a
+# load that it would buffer is on a cell not to be touched (tests/flow/kept_cells.tcl).
+proc eco_kept_buffers {kept_nets} {
+  set cells {}
+  foreach net $kept_nets {
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      set inst [$iterm getInst]
+      if {[is_buffer_inst $inst]} { dict set cells [$inst getName] 1 }
+    }
+  }
+  return [dict keys $cells]
+}
+
 # Drops the wires of every signal net whose pins differ from pins_before, or that
 # has a pin on a cell in resized, so that the router builds them again. A net in
 # kept whose pins differ from kept_pins stops the stage. Returns the count.

@@ -262,29 +262,20 @@ if {[llength $clock_resized]} {
   eco_start_global_route
   foreach name $clock_resized { dict set before $name [[[$block findInst $name] getMaster] getName] }
 }
-# The clock nets and scan_en keep their cells and wires from here on, with the
-# pins that they now have.
+# The clock nets and scan_en keep their wires from here on, with the pins that
+# they now have.
 set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
 set kept {}
 foreach net $kept_nets { dict set kept [get_full_name $net] 1 }
 utl::info FLW 9670 "[dict size $kept] clock and scan enable nets keep their wires."
-# and every buffer and clock gate on them keeps its master, so that those nets
-# keep their pins. The registers on them are not kept: a register set not to be
-# touched stopped hold repair from buffering its data input (RSZ-3009 on the
-# second form's database, runs/upp_top_touchup_2.rst). The scan flops are in
-# DONT_USE_CELLS, so the repairs resize none of them. Copies of clock gates added
-# above are left free, so that their enable nets can be buffered (RSZ-3006 with
-# the copies untouchable).
-set kept_cells {}
-foreach net $kept_nets {
-  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
-    set inst [$iterm getInst]
-    if {[is_gate_inst $inst] && [$inst getName] in $clock_added} { continue }
-    if {[is_buffer_inst $inst] || [is_gate_inst $inst]} { dict set kept_cells [$inst getName] 1 }
-  }
-}
-utl::info FLW 9678 "[dict size $kept_cells] clock and scan enable buffers and clock gates keep their masters."
-set kept_cells [get_cells [dict keys $kept_cells]]
+# The buffers on them keep their masters, so that those nets keep their pins
+# (flow/common/eco_nets.tcl); clock gates stay free, with their masters barred.
+# The registers on them are not kept either, so that hold repair can buffer their
+# data inputs; the scan flops are in DONT_USE_CELLS, so the repairs resize none
+# of them.
+set kept_cells [eco_kept_buffers $kept_nets]
+utl::info FLW 9678 "[llength $kept_cells] clock and scan enable buffers keep their masters."
+set kept_cells [get_cells $kept_cells]
 set kept_pins [eco_net_pins $block]
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells

@@ -1,0 +1,85 @@
+# Hold repair with the cells that an ECO keeps (flow/common/eco_nets.tcl).
+# KEPT_CELLS=buffers keeps what eco_kept_buffers gives: hold repair must then end
+# with no hold miss, the clock gate's master and every kept net's pins unchanged.
+# KEPT_CELLS=gates also keeps the clock gate, whose SE shares its net with the
+# scan flops' SE: hold repair must then stop with an error, which shows that the
+# check above can fail.
+# Run with openroad -no_init -exit from the repository root (make flow-tests).
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach lib {INVBUF_RVT_FF_nldm_220122.lib.gz SEQ_RVT_FF_nldm_220123.lib SIMPLE_RVT_FF_nldm_211120.lib.gz} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+}
+read_verilog tests/flow/kept_cells.v
+link_design kept_cells
+initialize_floorplan -die_area {0 0 20 20} -core_area {2 2 18 18} -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+set block [ord::get_db_block]
+set x 3000
+foreach inst [$block getInsts] {
+  $inst setLocation $x 2160
+  $inst setPlacementStatus PLACED
+  incr x 1500
+}
+detailed_placement
+source $platform/setRC.tcl
+
+# scan_en arrives 80 ps before the clock edge at the least, so that its loads miss
+# hold by 50 to 70 ps; the other inputs arrive late enough to hold.
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay 50 -clock clk [get_ports {en d}]
+set_input_delay -max 0 -clock clk [get_ports scan_en]
+set_input_delay -min -80 -clock clk [get_ports scan_en]
+set_output_delay 0 -clock clk [get_ports q]
+estimate_parasitics -placement
+
+source flow/common/clock_gates.tcl
+source flow/common/eco_nets.tcl
+set failures 0
+proc expect {ok message} {
+  if {$ok} {
+    puts "ok: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+}
+set hold_before [sta::worst_slack_cmd min]
+expect [expr {$hold_before < -50e-12}] [format "hold misses before the repair (%.1f ps)" [expr {$hold_before * 1e12}]]
+set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
+set kept_names [lsort [lmap net $kept_nets { get_full_name $net }]]
+expect [expr {$kept_names eq {clk clk_b gclk scan_en}}] "kept nets: $kept_names"
+set kept_cells [lsort [eco_kept_buffers $kept_nets]]
+expect [expr {$kept_cells eq {clock_buffer port_buffer}}] "kept cells: $kept_cells"
+if {$::env(KEPT_CELLS) eq "gates"} {
+  lappend kept_cells gate
+}
+set pins_before [eco_net_pins $block]
+set_dont_touch $kept_nets
+set_dont_touch [get_cells $kept_cells]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set failed [catch {repair_timing -hold -hold_margin 5 -verbose} message]
+
+if {$::env(KEPT_CELLS) eq "gates"} {
+  expect [expr {$failed}] "hold repair stops with the gate kept: $message"
+} else {
+  expect [expr {!$failed}] "hold repair ends"
+  set hold_after [sta::worst_slack_cmd min]
+  expect [expr {$hold_after >= 0}] [format "no hold miss after the repair (%.1f ps)" [expr {$hold_after * 1e12}]]
+  set gate_master [[[$block findInst gate] getMaster] getName]
+  expect [expr {$gate_master eq "ICGx1_ASAP7_75t_R"}] "the gate keeps its master ($gate_master)"
+  set gate_se_net [[[$block findInst gate] findITerm SE] getNet]
+  expect [expr {[$gate_se_net getName] ne "se"}] "the gate's SE is buffered apart from the port buffer's net"
+  set pins_after [eco_net_pins $block]
+  foreach name $kept_names {
+    expect [expr {[dict get $pins_before $name] eq [dict get $pins_after $name]}] "$name keeps its pins"
+  }
+}
+if {$failures} {
+  puts "kept_cells ($::env(KEPT_CELLS)): $failures checks failed"
+  exit 1
+}
+puts "kept_cells ($::env(KEPT_CELLS)): all checks passed"
