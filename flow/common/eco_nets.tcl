@@ -50,6 +50,20 @@ proc eco_kept_buffers {kept_nets} {
   return [dict keys $cells]
 }
 
+# The OpenSTA instances of names, a list of database names, one lookup a name.
+# get_cells on a list of names missed each name that holds an escaped bracket
+# (clkbuf_0_u_cp_steer.column_clk\[2\]) with only a warning (STA-0349), so a
+# cell given so was silently left out; here a name that is not found stops the stage.
+proc eco_get_cells {names} {
+  set cells {}
+  foreach name $names {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || $cell eq ""} { utl::error FLW 9709 "No cell named $name." }
+    lappend cells $cell
+  }
+  return $cells
+}
+
 # Drops the wires of every signal net whose pins differ from pins_before, or that
 # has a pin on a cell in resized, so that the router builds them again. A net in
 # kept whose pins differ from kept_pins stops the stage. Returns the count.

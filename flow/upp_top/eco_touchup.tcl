@@ -242,7 +242,7 @@ proc touchup_low_guides_um {block names} {
 set clock_resized [concat [touchup_resized $block $before] $clock_added]
 set clock_routed {}
 if {[llength $clock_resized]} {
-  set_placement_padding -instances [get_cells $clock_resized] -left $::env(TOP_ECO_PADDING_SITES) \
+  set_placement_padding -instances [eco_get_cells $clock_resized] -left $::env(TOP_ECO_PADDING_SITES) \
     -right $::env(TOP_ECO_PADDING_SITES)
   foreach name $clock_resized { [$block findInst $name] setPlacementStatus PLACED }
   detailed_placement
@@ -275,7 +275,7 @@ utl::info FLW 9670 "[dict size $kept] clock and scan enable nets keep their wire
 # of them.
 set kept_cells [eco_kept_buffers $kept_nets]
 utl::info FLW 9678 "[llength $kept_cells] clock and scan enable buffers keep their masters."
-set kept_cells [get_cells $kept_cells]
+set kept_cells [eco_get_cells $kept_cells]
 set kept_pins [eco_net_pins $block]
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells
@@ -357,7 +357,7 @@ set swapped [expr {$swapped - [llength $resized]}]
 utl::info FLW 9673 "[llength $added] cells added, [llength $resized] resized and [llength $clock_resized] clock buffers resized, $swapped swapped in threshold voltage, $removed removed by the touch-up."
 set moving [concat $added $resized]
 if {[llength $moving]} {
-  set_placement_padding -instances [get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+  set_placement_padding -instances [eco_get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
 }
 detailed_placement
 check_placement -verbose

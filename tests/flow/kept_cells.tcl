@@ -53,13 +53,16 @@ set kept_nets [eco_clock_and_scan_nets $block clk scan_en]
 set kept_names [lsort [lmap net $kept_nets { get_full_name $net }]]
 expect [expr {$kept_names eq {clk clk_b gclk scan_en}}] "kept nets: $kept_names"
 set kept_cells [lsort [eco_kept_buffers $kept_nets]]
-expect [expr {$kept_cells eq {clock_buffer port_buffer}}] "kept cells: $kept_cells"
+expect [expr {$kept_cells eq {{clock_buffer\[0\]} port_buffer}}] "kept cells: $kept_cells"
 if {$::env(KEPT_CELLS) eq "gates"} {
   lappend kept_cells gate
 }
 set pins_before [eco_net_pins $block]
 set_dont_touch $kept_nets
-set_dont_touch [get_cells $kept_cells]
+set_dont_touch [eco_get_cells $kept_cells]
+foreach name $kept_cells {
+  expect [[$block findInst $name] isDoNotTouch] "$name is set not to be touched"
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set failed [catch {repair_timing -hold -hold_margin 5 -verbose} message]
 
