@@ -600,7 +600,8 @@ the cause, the fix and the report lines.
      - 0 (router, 8 iterations, 76 minutes; ECO 6 iterations)
      - 415,664 um
    * - upp_top_build_1, the top from an empty build folder to its ECO
-     - detailed route; ECO routing when recorded
+     - detailed route; the ECO's route at its first iteration when the
+       build folder was lost with the machine
      - +3.7 ps at global route; ECO -23.1 ps before routing
      - ECO -72.8 ps before routing
      - -16.9 ps at global route; ECO +6.0 ps before routing
@@ -608,6 +609,25 @@ the cause, the fix and the report lines.
      - 0 (router, 39 iterations, 1 h 44 min, peak 35.6 GB)
      - 673,912 um; ECO 3,485 cells added, 407 hold buffers with 15 ps of
        setup kept
+   * - upp_top_build_2, the partition from an empty build folder
+     - ``make signoff-part``: SIGNOFF PASS, 30 groups, no ``--record``
+     - +1.52 ps (flow, final stage)
+     - 0
+     - +5.91 ps (flow, final stage)
+     - 0
+     - 0 (router, 8 iterations, 2 h 51 min; ECO 6 iterations)
+     - views byte for byte the committed ones
+   * - upp_top_build_2, the top to global route, and a probe of the
+       touch-up's kept cells on it
+     - global route; detailed route stopped after 10 minutes
+     - +3.67 ps at global route
+     - 0
+     - -16.90 ps at global route; probe's hold repair +10.02 ps with
+       either set of kept cells
+     - 0
+     - 
+     - 694,415 um (global route); 44 of 1,119 kept buffers missed by
+       695a88f's lookup of the names as one list
    * - flat_timing_11 (the top's touch-up, third round)
      - flat timing, four corner and mode runs
      - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top

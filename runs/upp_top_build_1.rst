@@ -99,10 +99,9 @@ endpoint on the estimates; the ECO of runs/upp_top_route_5.rst, with none
 kept, left setup at -61.19 ps and hold at +6.00 ps before its route. The
 touch-up repairs the setup and port skew that remain, on the extraction.
 
-The ECO's detailed route started from the guides at about 05:00 and was still
-running when this record was written. The touch-up rounds, the swaps, the
-read-back, the final stage, views, power report, sign-off and the project's
-checks of the top have not run on this build.
-
-
-
+The ECO's detailed route started from the guides at about 05:00 and had
+logged only its first iteration (10,508 violations) at 05:43; the machine was
+replaced before it ended, and the build folder with it. The touch-up rounds,
+the swaps, the read-back, the final stage, views, power report, sign-off and
+the project's checks of the top did not run on this build
+(runs/upp_top_build_2.rst builds it again).
