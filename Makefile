@@ -74,7 +74,8 @@ check-cases:
 
 # OpenROAD checks of the flow's own procedures on small netlists (tests/flow).
 # kept_cells with KEPT_CELLS=gates must stop in hold repair, which shows that the
-# run with KEPT_CELLS=buffers can fail.
+# run with KEPT_CELLS=buffers can fail. padded_cells checks that a cell named with
+# an escaped bracket gets its placement padding.
 .PHONY: flow-tests
 flow-tests:
 	mkdir -p $(BUILD)/flow-tests
@@ -83,6 +84,9 @@ flow-tests:
 	    > $(BUILD)/flow-tests/kept_cells_$$kept.log 2>&1 || { cat $(BUILD)/flow-tests/kept_cells_$$kept.log; exit 1; }; \
 	  grep -h "^ok:\|^FAIL:\|^kept_cells" $(BUILD)/flow-tests/kept_cells_$$kept.log; \
 	done
+	FLOW_HOME=$(FLOW_HOME) timeout 300 openroad -no_init -exit tests/flow/padded_cells.tcl \
+	  > $(BUILD)/flow-tests/padded_cells.log 2>&1 || { cat $(BUILD)/flow-tests/padded_cells.log; exit 1; }
+	grep -h "^ok:\|^FAIL:\|^padded_cells" $(BUILD)/flow-tests/padded_cells.log
 
 bench-part:
 	signoff run signoff/upp_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci/upp_part

@@ -51,9 +51,9 @@ proc eco_kept_buffers {kept_nets} {
 }
 
 # The OpenSTA instances of names, a list of database names, one lookup a name.
-# get_cells on a list of names missed each name that holds an escaped bracket
-# (clkbuf_0_u_cp_steer.column_clk\[2\]) with only a warning (STA-0349), so a
-# cell given so was silently left out; here a name that is not found stops the stage.
+# get_cells on a list of names leaves out each name that holds an escaped bracket
+# (clkbuf_0_u_cp_steer.column_clk\[2\]) with only a warning (STA-0349); here a
+# name that is not found stops the stage.
 proc eco_get_cells {names} {
   set cells {}
   foreach name $names {
@@ -62,6 +62,14 @@ proc eco_get_cells {names} {
     lappend cells $cell
   }
   return $cells
+}
+
+# Gives each named cell (database names) the given free sites on each side for the
+# next detailed_placement, so that its pins keep their access.
+proc eco_pad_cells {names sites} {
+  if {[llength $names]} {
+    set_placement_padding -instances [eco_get_cells $names] -left $sites -right $sites
+  }
 }
 
 # Drops the wires of every signal net whose pins differ from pins_before, or that

@@ -70,7 +70,7 @@ lappend clock_cells {*}[feed_insert $feed_moves $::env(CTS_CLOCK_BUFFER)]
 # The re-feeds name each new net after its buffer.
 utl::info FLW 9620 "[rename_nets_apart] nets renamed apart from instances of the same name."
 if {[llength $clock_cells]} {
-  set_placement_padding -instances [get_cells $clock_cells] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+  eco_pad_cells $clock_cells $::env(TOP_ECO_PADDING_SITES)
 }
 detailed_placement
 
@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 9662 "[llength $added] cells added and [llength $resized] resized by the ECO."
 set moving [concat $added $resized]
 if {[llength $moving]} {
-  set_placement_padding -instances [get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+  eco_pad_cells $moving $::env(TOP_ECO_PADDING_SITES)
 }
 detailed_placement
 # Stops the stage on any overlap (DPL-0033).
@@ -215,7 +215,7 @@ if {$::env(TOP_ECO_GROUTE_REPAIR)} {
   }
   utl::info FLW 9667 "[llength $second] cells added or resized on the global routes."
   if {[llength $second]} {
-    set_placement_padding -instances [get_cells $second] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+    eco_pad_cells $second $::env(TOP_ECO_PADDING_SITES)
     foreach name $second {
       if {![dict exists $before_second $name]} { lappend added $name }
     }

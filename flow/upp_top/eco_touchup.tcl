@@ -242,8 +242,7 @@ proc touchup_low_guides_um {block names} {
 set clock_resized [concat [touchup_resized $block $before] $clock_added]
 set clock_routed {}
 if {[llength $clock_resized]} {
-  set_placement_padding -instances [eco_get_cells $clock_resized] -left $::env(TOP_ECO_PADDING_SITES) \
-    -right $::env(TOP_ECO_PADDING_SITES)
+  eco_pad_cells $clock_resized $::env(TOP_ECO_PADDING_SITES)
   foreach name $clock_resized { [$block findInst $name] setPlacementStatus PLACED }
   detailed_placement
   foreach name $clock_resized {
@@ -357,7 +356,7 @@ set swapped [expr {$swapped - [llength $resized]}]
 utl::info FLW 9673 "[llength $added] cells added, [llength $resized] resized and [llength $clock_resized] clock buffers resized, $swapped swapped in threshold voltage, $removed removed by the touch-up."
 set moving [concat $added $resized]
 if {[llength $moving]} {
-  set_placement_padding -instances [eco_get_cells $moving] -left $::env(TOP_ECO_PADDING_SITES) -right $::env(TOP_ECO_PADDING_SITES)
+  eco_pad_cells $moving $::env(TOP_ECO_PADDING_SITES)
 }
 detailed_placement
 check_placement -verbose

@@ -5,18 +5,7 @@
 # scan flops' SE: hold repair must then stop with an error, which shows that the
 # check above can fail.
 # Run with openroad -no_init -exit from the repository root (make flow-tests).
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-foreach lib {INVBUF_RVT_FF_nldm_220122.lib.gz SEQ_RVT_FF_nldm_220123.lib SIMPLE_RVT_FF_nldm_211120.lib.gz} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-}
-read_verilog tests/flow/kept_cells.v
-link_design kept_cells
-initialize_floorplan -die_area {0 0 20 20} -core_area {2 2 18 18} -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-place_pins -hor_layers M4 -ver_layers M5
-set block [ord::get_db_block]
+source tests/flow/toy_design.tcl
 set x 3000
 foreach inst [$block getInsts] {
   $inst setLocation $x 2160
@@ -38,15 +27,6 @@ estimate_parasitics -placement
 
 source flow/common/clock_gates.tcl
 source flow/common/eco_nets.tcl
-set failures 0
-proc expect {ok message} {
-  if {$ok} {
-    puts "ok: $message"
-  } else {
-    puts "FAIL: $message"
-    incr ::failures
-  }
-}
 set hold_before [sta::worst_slack_cmd min]
 expect [expr {$hold_before < -50e-12}] [format "hold misses before the repair (%.1f ps)" [expr {$hold_before * 1e12}]]
 set kept_nets [eco_clock_and_scan_nets $block clk scan_en]

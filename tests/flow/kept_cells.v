@@ -1,7 +1,8 @@
-// Netlist of tests/flow/kept_cells.tcl: a clock buffer and a clock gate on the
-// clock, and scan_en's port buffer driving the gate's SE and two scan flops' SE,
-// as at a leaf of the top's scan enable tree. The clock buffer's name holds an
-// escaped bracket, as the clock tree's names in the top do.
+// Netlist of tests/flow/kept_cells.tcl and tests/flow/padded_cells.tcl: a clock
+// buffer and a clock gate on the clock, and scan_en's port buffer driving the
+// gate's SE and two scan flops' SE, as at a leaf of the top's scan enable tree.
+// The clock buffer's name holds an escaped bracket, as the clock tree's names in
+// the top do.
 module kept_cells (clk, scan_en, en, d, q);
   input clk, scan_en, en, d;
   output q;
