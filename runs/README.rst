@@ -628,6 +628,17 @@ the cause, the fix and the report lines.
      - 
      - 694,415 um (global route); 44 of 1,119 kept buffers missed by
        695a88f's lookup of the names as one list
+   * - upp_top_build_3, the top's detailed route and ECO on the kept
+       build folder
+     - ECO's repairs; its detailed route stopped in its first
+       iteration
+     - ECO -23.12 ps before routing
+     - ECO -72.83 ps before routing
+     - ECO +6.00 ps before routing
+     - 
+     - 0 (router, 39 iterations, 3 h 41 min, peak 35.6 GB)
+     - 673,912 um; ECO 3,485 cells added, 85 resized; every figure equal to
+       upp_top_build_1's
    * - flat_timing_11 (the top's touch-up, third round)
      - flat timing, four corner and mode runs
      - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top
