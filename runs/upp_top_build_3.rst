@@ -51,7 +51,5 @@ The ECO's route, the touch-up rounds, the swaps, the read-back, the final
 stage, views, power report, sign-off and the project's checks of the top
 did not run on this build, so neither ``make top-touchup`` nor ``make
 signoff`` has yet been seen to pass with the touch-up's present kept
-cells. The ECO's stage stamp was written when ``make`` started, from
-b3283ed's scripts; since ``flow/upp_top/eco.tcl`` and
-``flow/common/eco_nets.tcl`` changed at 00df2aa, the next ``make`` runs the
-ECO again from the routed database, which this build keeps.
+cells. The ECO wrote no database, so the next ``make`` runs it again from
+the routed database, which this build keeps.
