@@ -630,8 +630,8 @@ the cause, the fix and the report lines.
        695a88f's lookup of the names as one list
    * - upp_top_build_3, the top's detailed route and ECO on the kept
        build folder
-     - ECO's repairs; its detailed route stopped in its first
-       iteration
+     - ECO's repairs; its detailed route stopped in its second
+       iteration (10,508 after the first)
      - ECO -23.12 ps before routing
      - ECO -72.83 ps before routing
      - ECO +6.00 ps before routing

@@ -38,8 +38,9 @@ endpoints, 365 and 42 hold buffers, 51 repeaters on output port nets;
 
 The ECO's detailed route started from the guides at 00:09, with every wire
 dropped but those of the clock nets that the ECO did not change
-(``TOP_ECO_ROUTE_FRESH`` = 2). At 01:11 its first iteration had reached 80%
-(6,690 violations) in 63 minutes. The top's own route took 64 minutes for
+(``TOP_ECO_ROUTE_FRESH`` = 2). Its first iteration ended with 10,508
+violations, the count of runs/upp_top_build_1.rst, after 83 minutes, and the
+second was running at 01:51. The top's own route took 64 minutes for
 its first iteration and 3 h 41 min in all, so the ECO's route could not end
 before this build had to stop; it stops with the build, unfinished, and
 the routed database stays in the build folder.
