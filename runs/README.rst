@@ -639,6 +639,27 @@ the cause, the fix and the report lines.
      - 0 (router, 39 iterations, 3 h 41 min, peak 35.6 GB)
      - 673,912 um; ECO 3,485 cells added, 85 resized; every figure equal to
        upp_top_build_1's
+   * - upp_top_build_4, the partition from an empty build folder
+     - ``make signoff-part``: SIGNOFF PASS, 30 groups, no ``--record``;
+       ``make xcheck``, ``layout-check-part``, ``scan-sim-part`` pass
+     - +1.52 ps (flow, final stage)
+     - 0
+     - +5.91 ps (flow, final stage)
+     - 0
+     - 0 (router, 8 iterations, 1 h 07 min; ECO 6 iterations)
+     - views and power report byte for byte the committed ones
+   * - upp_top_build_4, the top from an empty build folder to its first
+       touch-up round
+     - ECO routed; first touch-up round's repairs, its route stopped in
+       its first iteration
+     - ECO -15.71 ps on its extraction; touch-up +1.06 ps before routing
+     - ECO -22.70 ps; touch-up 0
+     - ECO -30.12 ps on its extraction; touch-up -0.50 ps before routing
+     - 0 (global route)
+     - 0 (router, 39 iterations, 1 h 31 min; ECO's router 37
+       iterations, 1 h 40 min)
+     - 673,912 um routed, 697,021 um after the ECO; touch-up hold repair
+       104 buffers, no RSZ-3006
    * - flat_timing_11 (the top's touch-up, third round)
      - flat timing, four corner and mode runs
      - -58.4 ps (SS func, 29 endpoints inside partitions); met at the top
