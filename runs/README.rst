@@ -651,7 +651,7 @@ the cause, the fix and the report lines.
    * - upp_top_build_4, the top from an empty build folder to its first
        touch-up round
      - ECO routed; first touch-up round's repairs, its route stopped in
-       its first iteration
+       its second iteration (2,767 after the first)
      - ECO -15.71 ps on its extraction; touch-up +1.06 ps before routing
      - ECO -22.70 ps; touch-up 0
      - ECO -30.12 ps on its extraction; touch-up -0.50 ps before routing

@@ -117,8 +117,8 @@ and the log holds no RSZ-3006::
 The second pass found two hold endpoints and put in no buffer, so hold
 stands at -0.50 ps on the estimates after the first round; the later rounds
 repair on the first round's extraction. The repairs took 8 minutes. The
-round's detailed route started at 11:33 and was in its first iteration
-(1,506 violations at 40%) at 11:45.
+round's detailed route started at 11:33 and read 2,767 violations after its
+first iteration, about 26 minutes in by its log.
 
 Not run, and next
 -----------------
